@@ -14,6 +14,14 @@ basanite_xbar_RTL ?= $(RTL_FILES)
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+ASAP7_CELL_LEFS = $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+ASAP7_CELL_GDS = $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+xbar_master_LEFS = $(ASAP7)/lef/fakeram7_256x32.lef
+basanite_xbar_LEFS = build/xbar_master/xbar_master.lef
+basanite_xbar_GDS = build/xbar_master/6_final.gds
 
 export FLOW_HOME THREADS
 
@@ -21,7 +29,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the OpenROAD flow scripts, which hold platforms/asap7)
 endif
 
-.PHONY: all FORCE $(foreach block,$(BLOCKS),$(block)-synth $(block)-floorplan $(block)-place $(block)-abstract $(block)-clean)
+.PHONY: all FORCE $(foreach block,$(BLOCKS),$(foreach stage,synth floorplan place cts grt route final abstract clean,$(block)-$(stage)))
 
 all: basanite_xbar-place
 
@@ -46,7 +54,8 @@ endef
 define block_rules
 $(1)_SDC_FUNC ?= constraints/$(1)_func.sdc
 $(1)_SDC_SHIFT ?= constraints/$(1)_shift.sdc
-$(1)_ABSTRACT_SOURCE ?= 3_place
+$(1)_ABSTRACT_SOURCE ?= 6_final
+$(1)_CTS_SOURCE ?= 3_place
 $(1)_ENV = BLOCK=$(1) BUILD_DIR=build/$(1) SDC_FUNC=$$($(1)_SDC_FUNC) SDC_SHIFT=$$($(1)_SDC_SHIFT) \
 	ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE)
 
@@ -58,26 +67,69 @@ $(1)-abstract: build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typi
 build/$(1)/1_synth.key: $$($(1)_RTL) flow/lib/synth.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl FORCE
 	$$(call write_key,$(1) synth)
 
-build/$(1)/1_synth.v: build/$(1)/1_synth.key | $$($(1)_VIEWS)
+build/$(1)/1_synth.v: build/$(1)/1_synth.key | $$($(1)_EARLY_VIEWS)
 	@mkdir -p build/$(1)/reports
-	$$(call run_tool,env $$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" $$(YOSYS) -c flow/lib/synth.tcl,build/$(1)/logs/1_synth.log)
+	$$(call run_tool,env $$($(1)_ENV) $$($(1)_EARLY_ENV) RTL_FILES="$$($(1)_RTL)" $$(YOSYS) -c flow/lib/synth.tcl,build/$(1)/logs/1_synth.log)
 
-build/$(1)/2_floorplan.key: build/$(1)/1_synth.v $$($(1)_SDC_FUNC) $$($(1)_VIEWS) flow/lib/setup.tcl flow/lib/floorplan.tcl \
+build/$(1)/2_floorplan.key: build/$(1)/1_synth.v $$($(1)_SDC_FUNC) $$($(1)_EARLY_VIEWS) flow/lib/setup.tcl flow/lib/floorplan.tcl \
 		flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl FORCE
 	$$(call write_key,$(1) floorplan)
 
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 	@mkdir -p build/$(1)/reports
-	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/floorplan.tcl,build/$(1)/logs/2_floorplan.log)
+	$$(call run_tool,env $$($(1)_ENV) $$($(1)_EARLY_ENV) $$(OPENROAD) -no_init -exit flow/lib/floorplan.tcl,build/$(1)/logs/2_floorplan.log)
 
 build/$(1)/3_place.key: build/$(1)/2_floorplan.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/place.tcl \
 		flow/lib/report.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl FORCE
 	$$(call write_key,$(1) place)
 
 build/$(1)/3_place.odb: build/$(1)/3_place.key
-	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/place.tcl,build/$(1)/logs/3_place.log)
+	$$(call run_tool,env $$($(1)_ENV) $$($(1)_EARLY_ENV) $$(OPENROAD) -no_init -exit flow/lib/place.tcl,build/$(1)/logs/3_place.log)
 
-build/$(1)/abstract.key: build/$(1)/$$($(1)_ABSTRACT_SOURCE).odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/abstract.tcl \
+build/$(1)/4_cts.key: build/$(1)/$$($(1)_CTS_SOURCE).odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/cts.tcl \
+		flow/lib/report.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/cts.tcl) $$($(1)_VIEWS) FORCE
+	$$(call write_key,$(1) cts $$($(1)_CTS_SOURCE))
+
+build/$(1)/4_cts.odb: build/$(1)/4_cts.key
+	$$(call run_tool,env $$($(1)_ENV) CTS_SOURCE=$$($(1)_CTS_SOURCE) $$(OPENROAD) -no_init -exit flow/lib/cts.tcl,build/$(1)/logs/4_cts.log)
+
+build/$(1)/5_1_grt.key: build/$(1)/4_cts.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/global_route.tcl \
+		flow/lib/report.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
+	$$(call write_key,$(1) global route)
+
+build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.key
+	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/global_route.tcl,build/$(1)/logs/5_1_grt.log)
+
+build/$(1)/5_route.key: build/$(1)/5_1_grt.odb flow/lib/setup.tcl flow/lib/detail_route.tcl flow/lib/procs.tcl \
+		flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
+	$$(call write_key,$(1) detailed route)
+
+build/$(1)/5_route.odb: build/$(1)/5_route.key
+	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/detail_route.tcl,build/$(1)/logs/5_route.log)
+
+build/$(1)/6_final.key: build/$(1)/5_route.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/finish.tcl \
+		flow/lib/report.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
+	$$(call write_key,$(1) finish)
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_final.key
+	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/finish.tcl,build/$(1)/logs/6_final.log)
+
+# Stream the layout, with the cells' and macros' GDS merged in
+build/$(1)/6_final.gds: build/$(1)/6_final.def $$($(1)_GDS)
+	@mkdir -p build/$(1)/logs
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+	  --lef-files $$(ASAP7)/lef/asap7_tech_1x_201209.lef $$(ASAP7_CELL_LEFS) $$($(1)_LEFS) > build/$(1)/logs/6_gds.log
+	$$(call run_tool,env GDS_ALLOW_EMPTY='fakeram7_.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	  -rd in_files="$$(ASAP7_CELL_GDS) $$($(1)_GDS)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py,build/$(1)/logs/6_gds_merge.log)
+
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-grt: build/$(1)/5_1_grt.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
+
+build/$(1)/abstract.key: build/$(1)/$$($(1)_ABSTRACT_SOURCE).odb $$(if $$(filter 6_final,$$($(1)_ABSTRACT_SOURCE)),build/$(1)/6_final.spef) $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/abstract.tcl \
 		flow/lib/procs.tcl flow/$(1)/setup.tcl FORCE
 	$$(call write_key,$(1) abstract $$($(1)_ABSTRACT_SOURCE))
 
@@ -87,13 +139,31 @@ build/$(1)/$(1).lef: build/$(1)/abstract.key
 build/$(1)/$(1)_%.lib: build/$(1)/abstract.key
 	$$(call run_tool,env $$($(1)_ENV) CORNERS=$$* VIEW=liberty $$(OPENROAD) -no_init -exit flow/lib/abstract.tcl,build/$(1)/logs/abstract_$$*.log)
 
+# Views of the placed level, which a parent reads up to its own placement
+build/$(1)/place_views/views.key: build/$(1)/3_place.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/abstract.tcl \
+		flow/lib/procs.tcl flow/$(1)/setup.tcl FORCE
+	$$(call write_key,$(1) place views)
+
+build/$(1)/place_views/$(1).lef: build/$(1)/place_views/views.key
+	$$(call run_tool,env $$($(1)_ENV) ABSTRACT_SOURCE=3_place VIEW_DIR=build/$(1)/place_views CORNERS=slow VIEW=lef \
+	  $$(OPENROAD) -no_init -exit flow/lib/abstract.tcl,build/$(1)/logs/place_views_lef.log)
+
+build/$(1)/place_views/$(1)_%.lib: build/$(1)/place_views/views.key
+	$$(call run_tool,env $$($(1)_ENV) ABSTRACT_SOURCE=3_place VIEW_DIR=build/$(1)/place_views CORNERS=$$* VIEW=liberty \
+	  $$(OPENROAD) -no_init -exit flow/lib/abstract.tcl,build/$(1)/logs/place_views_$$*.log)
+
 $(1)-clean:
 	rm -rf build/$(1)
 endef
 
 # The top reads each partition's abstract and timing views
+# Up to its placement it reads the views of the placed partition, so that it
+# can start before the partition is routed. From the clock tree on it reads
+# the routed partition's views, to which its tree is balanced.
 basanite_xbar_VIEWS := build/xbar_master/xbar_master.lef build/xbar_master/xbar_master_slow.lib \
 	build/xbar_master/xbar_master_typical.lib build/xbar_master/xbar_master_fast.lib
+basanite_xbar_EARLY_VIEWS := $(subst build/xbar_master/,build/xbar_master/place_views/,$(basanite_xbar_VIEWS))
+basanite_xbar_EARLY_ENV := PARTITION_VIEWS=build/xbar_master/place_views
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
@@ -120,6 +190,7 @@ endif
 
 # Continuous integration
 include ci.mk
+include checks/checks.mk
 
 # Placement pictures, drawn from the placed database
 PICTURE_WIDTH ?= 700

@@ -3,23 +3,32 @@
 SIGNOFF ?= signoff
 CI_THREADS ?= 4
 
-.PHONY: ci ci-function ci-partition ci-top check-floorplan check-floorplan-fault
+.PHONY: ci ci-parts ci-function ci-partition ci-top check-floorplan check-floorplan-fault
 
 # Run the three parts side by side with make -j3
-ci: ci-function ci-partition ci-top
+# CI takes the partition only through placement, so the top reads views written from the placed partition.
+ci:
+	$(MAKE) --no-print-directory ci-parts xbar_master_ABSTRACT_SOURCE=3_place
 	@echo "ci: all parts passed"
+
+ci-parts: ci-function ci-partition ci-top
 
 # Lock, design, bench and mutants on the RTL
 ci-function:
 	$(SIGNOFF) run signoff/basanite_xbar.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out build/signoff/ci_function
 
-# Partition through placement, its early sign-off and the floorplan targets
+# Partition through placement, its early sign-off, the floorplan targets and the scan and reset simulations
 ci-partition: build/xbar_master/3_place.odb
 	$(SIGNOFF) run signoff/xbar_master.toml --early build/xbar_master/3_place.odb -j $(CI_THREADS) \
 	  --out build/signoff/ci_early_xbar_master
 	$(MAKE) --no-print-directory check-floorplan BLOCK=xbar_master ODB=build/xbar_master/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan-fault
+	$(MAKE) --no-print-directory build/checks/xbar_master_place.v
+	$(MAKE) --no-print-directory check-scan BLOCK=xbar_master NETLIST=build/checks/xbar_master_place.v
+	$(MAKE) --no-print-directory check-scan-fault FAULT_NETLIST=build/checks/xbar_master_place.v
+	$(MAKE) --no-print-directory check-reset BLOCK=xbar_master NETLIST=build/checks/xbar_master_place.v
+	$(MAKE) --no-print-directory check-reset-fault FAULT_NETLIST=build/checks/xbar_master_place.v
 
 # Top's synthesized netlist against its constraints
 ci-top: build/basanite_xbar/1_synth.v $(basanite_xbar_VIEWS)

@@ -44,3 +44,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Scan chains stitched by placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement, so scan_out is tied low in the RTL and driven by the chains in the layout"

@@ -18,13 +18,19 @@ unset_timing_derate
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$source_stage eq "6_final"} {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_final.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the view asked for
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$block.lef
+  write_abstract_lef -bloat_occupied_layers [env_or VIEW_DIR $build_dir]/$block.lef
 } else {
   set corner [lindex $corners 0]
   write_timing_model -scene $corner -library_name ${top_module}_$corner -cell_name $top_module \
-    $build_dir/${block}_$corner.lib
+    [env_or VIEW_DIR $build_dir]/${block}_$corner.lib
 }

@@ -1,0 +1,26 @@
+# Master partition closing settings
+
+# Clock tree, in the first mapping flavour
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_R
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter_um 40
+
+# Repair after the tree
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
+# the margin is 4 ps on top of the 8 ps hold uncertainty. A 10 ps margin put a
+# buffer on nearly every scan link and ran out at 4,684 buffers.
+set cts_setup_margin_ps 15
+set hold_margin_ps 4
+set hold_buffer_percent 30
+
+# Routing
+set route_layer_adjustment 0.25
+set route_setup_margin_ps 5
+set route_end_iteration 64
+
+# Fill, from the widest
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
