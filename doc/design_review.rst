@@ -49,7 +49,7 @@ section Verification.
      - high
      - A write waits only for the reads recorded when it reached the head of
        its request buffer. Later reads are not ordered ahead of it.
-     - ``alias`` (polling readers), Murphi grant model
+     - ``alias`` (polling readers, G5), Murphi grant model
    * - R4
      - With slave 0's tracker empty, master 1's tracked AR and master 2's
        aliasing AW to line L are at their heads in the same cycle. The AW
@@ -131,7 +131,7 @@ section Verification.
        grants and frees, and a head is eligible in its first cycle by those
        masks.
      - Murphi grant model (``grant_registered_*`` variants fail, the rule
-       passes), ``alias``
+       passes), ``alias`` (G3 in both forms, G4 and its tracked form)
    * - R12
      - A read that reaches its head after a matching write is ordered only
        against the write's grant. The AR and AW output queues are separate,
@@ -142,7 +142,7 @@ section Verification.
        a second tracker for writes. The integration notes require the bank
        never to interleave a read and a write of one line.
      - Murphi message model (``message_later_read`` fails without the bank
-       rule)
+       rule), ``alias`` (M4, with a bank that keeps line order)
    * - L1
      - A table write with partial strobes would write the unstrobed bytes
        with stale data, because the SRAM has no write mask.

@@ -692,6 +692,18 @@ module basanite_xbar_tb;
   localparam bit [7:0] W_UNUSED = 8'hC7;
   localparam bit [15:0] SHARED_BASE = 16'h0200;
 
+  // Windows of the protocol models' bench cases; offset 0 of each is line L on slave 0
+  localparam bit [7:0] W_MODEL_WRITE = 8'h02;
+  localparam bit [7:0] W_MODEL_READ = 8'h05;
+  localparam bit [7:0] W_MODEL_UNTRACKED = 8'h07;
+  localparam bit [15:0] MODEL_BASE = 16'h1234;
+  localparam bit [3:0] MODEL_GROUP = 4'd3;
+
+  // The tracker is told of a last R beat in the next cycle and frees the
+  // entry in the one after, so a write that waits only for that read is
+  // granted at the latest in the third cycle after the beat.
+  localparam int FREE_TO_GRANT = 3;
+
   // Write data kinds
   localparam int DATA_RANDOM = 0;
   localparam int DATA_ALTERNATING = 1;
@@ -748,6 +760,10 @@ module basanite_xbar_tb;
 
   function automatic bit [31:0] shared_line(bit [23:0] offset);
     return line_of({SHARED_BASE, offset});
+  endfunction
+
+  function automatic bit [31:0] model_line(bit [23:0] offset);
+    return line_of({MODEL_BASE, offset});
   endfunction
 
   // Driver queue functions
@@ -1332,6 +1348,13 @@ module basanite_xbar_tb;
     rready_low_percent[2] = 0;
   endtask
 
+  // Alias cases to run, all unless +alias_case names one
+  string alias_case;
+
+  function automatic bit chosen(string name);
+    return alias_case == "" || alias_case == name;
+  endfunction
+
   // Alias tracking cases
   task automatic test_alias();
     xbar_transaction read_x;
@@ -1350,6 +1373,8 @@ module basanite_xbar_tb;
     longint start;
     int polls[NUM_MASTERS];
 
+    if (!$value$plusargs("alias_case=%s", alias_case))
+      alias_case = "";
     power_up();
     configure(8'hFF, 8'h00, 8'hFF);
     watchdog_limit = cycle + 8000;
@@ -1357,158 +1382,517 @@ module basanite_xbar_tb;
       w_waits_for_aw[m] = 0;
 
     // (a) two tracked reads returned out of ID order, an untracked read on one ID, and an aliasing write
-    note("alias (a): tracked reads out of ID order, untracked read, aliasing write");
-    line = shared_line(24'h00_0100);
-    read_hold[line] = 1;
-    push_read(1, 4'd1, address(W_SHARED_A, 24'h00_0100), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
-    push_read(1, 4'd2, address(W_SHARED_A, 24'h00_0500), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
-    push_read(1, 4'd1, address(W_SHARED_U, 24'h00_0100), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
-    wait_cycles(30);
-    push_write(0, 4'd0, address(W_SHARED_A, 24'h00_0100), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
-    await_transaction(1, 0, 4'd1, address(W_SHARED_A, 24'h00_0100), read_x);
-    await_transaction(1, 0, 4'd2, address(W_SHARED_A, 24'h00_0500), read_y);
-    await_transaction(1, 0, 4'd1, address(W_SHARED_U, 24'h00_0100), read_u);
-    await_transaction(0, 1, 4'd0, address(W_SHARED_A, 24'h00_0100), write_w);
-    wait_cycles(60);
-    if (read_x != null && read_y != null && read_u != null && write_w != null) begin
-      expect_that(read_x.issue_cycle >= 0, "alias (a): the held tracked read never reached slave 1");
-      expect_that(read_y.master_done_cycle >= 0, "alias (a): the second tracked read did not return ahead of the first");
-      expect_that(write_w.issue_cycle < 0, "alias (a): the aliasing write reached slave 1 while the read was held");
-      expect_that(read_u.issue_cycle < 0, "alias (a): the untracked read left while a tracked read of its ID was out");
-    end
-    read_hold.delete(line);
-    wait_idle(500);
-    if (read_x != null && read_u != null && write_w != null) begin
-      expect_that(write_w.issue_cycle - GRANT_TO_VALID > read_x.slave_done_cycle,
-                  $sformatf("alias (a): write issued in cycle %0d, read's last beat in %0d", write_w.issue_cycle,
-                            read_x.slave_done_cycle));
-      expect_that(read_u.issue_cycle > read_x.master_done_cycle,
-                  $sformatf("alias (a): untracked read issued in cycle %0d, tracked read done in %0d",
-                            read_u.issue_cycle, read_x.master_done_cycle));
+    if (chosen("a")) begin
+      note("alias (a): tracked reads out of ID order, untracked read, aliasing write");
+      line = shared_line(24'h00_0100);
+      read_hold[line] = 1;
+      push_read(1, 4'd1, address(W_SHARED_A, 24'h00_0100), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+      push_read(1, 4'd2, address(W_SHARED_A, 24'h00_0500), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+      push_read(1, 4'd1, address(W_SHARED_U, 24'h00_0100), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+      wait_cycles(30);
+      push_write(0, 4'd0, address(W_SHARED_A, 24'h00_0100), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+      await_transaction(1, 0, 4'd1, address(W_SHARED_A, 24'h00_0100), read_x);
+      await_transaction(1, 0, 4'd2, address(W_SHARED_A, 24'h00_0500), read_y);
+      await_transaction(1, 0, 4'd1, address(W_SHARED_U, 24'h00_0100), read_u);
+      await_transaction(0, 1, 4'd0, address(W_SHARED_A, 24'h00_0100), write_w);
+      wait_cycles(60);
+      if (read_x != null && read_y != null && read_u != null && write_w != null) begin
+        expect_that(read_x.issue_cycle >= 0, "alias (a): the held tracked read never reached slave 1");
+        expect_that(read_y.master_done_cycle >= 0,
+                    "alias (a): the second tracked read did not return ahead of the first");
+        expect_that(write_w.issue_cycle < 0,
+                    "alias (a): the aliasing write reached slave 1 while the read was held");
+        expect_that(read_u.issue_cycle < 0,
+                    "alias (a): the untracked read left while a tracked read of its ID was out");
+      end
+      read_hold.delete(line);
+      wait_idle(500);
+      if (read_x != null && read_u != null && write_w != null) begin
+        expect_that(write_w.issue_cycle - GRANT_TO_VALID > read_x.slave_done_cycle,
+                    $sformatf("alias (a): write issued in cycle %0d, read's last beat in %0d", write_w.issue_cycle,
+                              read_x.slave_done_cycle));
+        expect_that(read_u.issue_cycle > read_x.master_done_cycle,
+                    $sformatf("alias (a): untracked read issued in cycle %0d, tracked read done in %0d",
+                              read_u.issue_cycle, read_x.master_done_cycle));
+      end
     end
 
     // (b) two polling readers and one writer on one line
-    note("alias (b): two polling readers and a writer on one line");
-    line = shared_line(24'h00_0200);
-    start = cycle;
-    foreach (polls[m])
-      polls[m] = 0;
-    while (cycle < start + 400) begin
-      for (int m = 2; m <= 3; m++)
-        if (ar_queue[m].size() == 0 && polls[m] - board.completed_reads[m] < 2) begin
-          push_read(m, 4'd0, address(m == 2 ? W_SHARED_A : W_SHARED_B, 24'h00_0200), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
-          polls[m]++;
-        end
-      if (cycle == start + 40)
-        push_write(4, 4'd0, address(W_SHARED_A, 24'h00_0200), 8'd1, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
-      @(negedge clk);
-    end
-    wait_idle(500);
-    write_w = board.find(4, 1, 4'd0, address(W_SHARED_A, 24'h00_0200));
-    expect_that(write_w != null, "alias (b): the write was never accepted");
-    if (write_w != null) begin
-      note($sformatf("alias (b): write waited %0d cycles among %0d polling reads", write_w.issue_cycle -
-                     write_w.accept_cycle, polls[2] + polls[3]));
-      expect_that(write_w.issue_cycle >= 0 && write_w.issue_cycle - write_w.accept_cycle <= 200,
-                  "alias (b): the write did not reach the slave within 200 cycles");
+    if (chosen("b")) begin
+      note("alias (b): two polling readers and a writer on one line");
+      line = shared_line(24'h00_0200);
+      start = cycle;
+      foreach (polls[m])
+        polls[m] = 0;
+      while (cycle < start + 400) begin
+        for (int m = 2; m <= 3; m++)
+          if (ar_queue[m].size() == 0 && polls[m] - board.completed_reads[m] < 2) begin
+            push_read(m, 4'd0, address(m == 2 ? W_SHARED_A : W_SHARED_B, 24'h00_0200), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+            polls[m]++;
+          end
+        if (cycle == start + 40)
+          push_write(4, 4'd0, address(W_SHARED_A, 24'h00_0200), 8'd1, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+        @(negedge clk);
+      end
+      wait_idle(500);
+      write_w = board.find(4, 1, 4'd0, address(W_SHARED_A, 24'h00_0200));
+      expect_that(write_w != null, "alias (b): the write was never accepted");
+      if (write_w != null) begin
+        note($sformatf("alias (b): write waited %0d cycles among %0d polling reads", write_w.issue_cycle -
+                       write_w.accept_cycle, polls[2] + polls[3]));
+        expect_that(write_w.issue_cycle >= 0 && write_w.issue_cycle - write_w.accept_cycle <= 200,
+                    "alias (b): the write did not reach the slave within 200 cycles");
+      end
     end
 
     // (c) a tracked read and an aliasing write reaching the arbiter together
-    note("alias (c): tracked read and aliasing write in the same cycle");
-    line = shared_line(24'h00_0600);
-    read_extra_latency[line] = 40;
-    push_read(5, 4'd3, address(W_SHARED_A, 24'h00_0600), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
-    push_write(6, 4'd3, address(W_SHARED_B, 24'h00_0600), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
-    wait_idle(500);
-    read_c = board.find(5, 0, 4'd3, address(W_SHARED_A, 24'h00_0600));
-    write_c = board.find(6, 1, 4'd3, address(W_SHARED_B, 24'h00_0600));
-    expect_that(read_c != null && write_c != null, "alias (c): a request was never accepted");
-    if (read_c != null && write_c != null) begin
-      expect_that(read_c.accept_cycle == write_c.accept_cycle,
-                  $sformatf("alias (c): ports accepted the requests in cycles %0d and %0d, not together",
-                            read_c.accept_cycle, write_c.accept_cycle));
-      expect_that(read_c.issue_cycle >= 0 && read_c.issue_cycle < write_c.issue_cycle,
-                  $sformatf("alias (c): read issued in cycle %0d, write in %0d", read_c.issue_cycle,
-                            write_c.issue_cycle));
-      expect_that(write_c.issue_cycle - GRANT_TO_VALID > read_c.slave_done_cycle,
-                  $sformatf("alias (c): write issued in cycle %0d, read's last beat in %0d", write_c.issue_cycle,
-                            read_c.slave_done_cycle));
+    if (chosen("c")) begin
+      note("alias (c): tracked read and aliasing write in the same cycle");
+      line = shared_line(24'h00_0600);
+      read_extra_latency[line] = 40;
+      push_read(5, 4'd3, address(W_SHARED_A, 24'h00_0600), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
+      push_write(6, 4'd3, address(W_SHARED_B, 24'h00_0600), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+      wait_idle(500);
+      read_c = board.find(5, 0, 4'd3, address(W_SHARED_A, 24'h00_0600));
+      write_c = board.find(6, 1, 4'd3, address(W_SHARED_B, 24'h00_0600));
+      expect_that(read_c != null && write_c != null, "alias (c): a request was never accepted");
+      if (read_c != null && write_c != null) begin
+        expect_that(read_c.accept_cycle == write_c.accept_cycle,
+                    $sformatf("alias (c): ports accepted the requests in cycles %0d and %0d, not together",
+                              read_c.accept_cycle, write_c.accept_cycle));
+        expect_that(read_c.issue_cycle >= 0 && read_c.issue_cycle < write_c.issue_cycle,
+                    $sformatf("alias (c): read issued in cycle %0d, write in %0d", read_c.issue_cycle,
+                              write_c.issue_cycle));
+        expect_that(write_c.issue_cycle - GRANT_TO_VALID > read_c.slave_done_cycle,
+                    $sformatf("alias (c): write issued in cycle %0d, read's last beat in %0d", write_c.issue_cycle,
+                              read_c.slave_done_cycle));
+      end
+      read_extra_latency.delete(line);
     end
-    read_extra_latency.delete(line);
 
     // (d) a write at its head, and a read accepted earlier that reaches its head later
-    note("alias (d): order at the request buffer heads");
-    line = shared_line(24'h00_0300);
-    other_line = line_of({16'h0107, 24'h00_0000});
-    read_hold[line] = 1;
-    read_hold[other_line] = 1;
-    push_read(0, 4'd0, address(W_SHARED_A, 24'h00_0300), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
-    await_transaction(0, 0, 4'd0, address(W_SHARED_A, 24'h00_0300), read_r0);
-    wait_cycles(12);
-    push_read(7, 4'd5, address(W_PRIVATE, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
-    push_read(7, 4'd5, address(W_SHARED_A, 24'h00_0300), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
-    wait_cycles(12);
-    push_write(1, 4'd0, address(W_SHARED_A, 24'h00_0300), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
-    wait_cycles(24);
-    read_hold.delete(other_line);
-    wait_cycles(40);
-    read_other = board.find(7, 0, 4'd5, address(W_PRIVATE, 24'h00_0000));
-    read_r1 = board.find(7, 0, 4'd5, address(W_SHARED_A, 24'h00_0300));
-    write_w = board.find(1, 1, 4'd0, address(W_SHARED_A, 24'h00_0300));
-    expect_that(read_r0 != null && read_other != null && read_r1 != null && write_w != null,
-                "alias (d): a request was never accepted");
-    if (read_r0 != null && read_other != null && read_r1 != null && write_w != null) begin
-      expect_that(read_r1.accept_cycle < write_w.accept_cycle, "alias (d): the read was not accepted first");
-      expect_that(read_other.master_done_cycle >= 0, "alias (d): the read that held ID 5 did not complete");
-      expect_that(read_r1.issue_cycle < 0, "alias (d): the later read passed the write waiting at its head");
-      expect_that(write_w.issue_cycle < 0, "alias (d): the write passed the held read");
-    end
-    read_hold.delete(line);
-    wait_idle(500);
-    if (read_r0 != null && read_r1 != null && write_w != null) begin
-      expect_that(write_w.issue_cycle - GRANT_TO_VALID > read_r0.slave_done_cycle,
-                  $sformatf("alias (d): write issued in cycle %0d, held read's last beat in %0d", write_w.issue_cycle,
-                            read_r0.slave_done_cycle));
-      expect_that(read_r1.issue_cycle > write_w.issue_cycle,
-                  $sformatf("alias (d): later read issued in cycle %0d, write in %0d", read_r1.issue_cycle,
-                            write_w.issue_cycle));
+    if (chosen("d")) begin
+      note("alias (d): order at the request buffer heads");
+      line = shared_line(24'h00_0300);
+      other_line = line_of({16'h0107, 24'h00_0000});
+      read_hold[line] = 1;
+      read_hold[other_line] = 1;
+      push_read(0, 4'd0, address(W_SHARED_A, 24'h00_0300), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
+      await_transaction(0, 0, 4'd0, address(W_SHARED_A, 24'h00_0300), read_r0);
+      wait_cycles(12);
+      push_read(7, 4'd5, address(W_PRIVATE, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
+      push_read(7, 4'd5, address(W_SHARED_A, 24'h00_0300), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
+      wait_cycles(12);
+      push_write(1, 4'd0, address(W_SHARED_A, 24'h00_0300), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+      wait_cycles(24);
+      read_hold.delete(other_line);
+      wait_cycles(40);
+      read_other = board.find(7, 0, 4'd5, address(W_PRIVATE, 24'h00_0000));
+      read_r1 = board.find(7, 0, 4'd5, address(W_SHARED_A, 24'h00_0300));
+      write_w = board.find(1, 1, 4'd0, address(W_SHARED_A, 24'h00_0300));
+      expect_that(read_r0 != null && read_other != null && read_r1 != null && write_w != null,
+                  "alias (d): a request was never accepted");
+      if (read_r0 != null && read_other != null && read_r1 != null && write_w != null) begin
+        expect_that(read_r1.accept_cycle < write_w.accept_cycle, "alias (d): the read was not accepted first");
+        expect_that(read_other.master_done_cycle >= 0, "alias (d): the read that held ID 5 did not complete");
+        expect_that(read_r1.issue_cycle < 0, "alias (d): the later read passed the write waiting at its head");
+        expect_that(write_w.issue_cycle < 0, "alias (d): the write passed the held read");
+      end
+      read_hold.delete(line);
+      wait_idle(500);
+      if (read_r0 != null && read_r1 != null && write_w != null) begin
+        expect_that(write_w.issue_cycle - GRANT_TO_VALID > read_r0.slave_done_cycle,
+                    $sformatf("alias (d): write issued in cycle %0d, held read's last beat in %0d", write_w.issue_cycle,
+                              read_r0.slave_done_cycle));
+        expect_that(read_r1.issue_cycle > write_w.issue_cycle,
+                    $sformatf("alias (d): later read issued in cycle %0d, write in %0d", read_r1.issue_cycle,
+                              write_w.issue_cycle));
+      end
     end
 
     // (e) a full tracker holds further tracked reads, and untracked ones pass
-    note("alias (e): tracker full");
-    for (int i = 0; i < 10; i++) begin
-      read_hold[shared_line(24'(24'h01_0000 + i * 1024))] = 1;
-      push_read(i % 5, 4'(8 + i / 5), address(W_SHARED_A, 24'(24'h01_0000 + i * 1024)), 8'd1, 3'd3, BURST_INCR, 3'd0,
-                0);
-    end
-    wait_cycles(40);
-    push_read(6, 4'd12, address(W_SHARED_U, 24'h01_8000), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
-    push_read(6, 4'd13, address(W_SHARED_U, 24'h01_8400), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
-    wait_cycles(40);
-    tracked_issued = 0;
-    for (int i = 0; i < 10; i++)
-      tracked_issued += board.issued_count(i % 5, 0, 4'(8 + i / 5));
-    untracked_issued = board.issued_count(6, 0, 4'd12) + board.issued_count(6, 0, 4'd13);
-    note($sformatf("alias (e): %0d tracked reads at slave 0 with all held, %0d untracked passed", tracked_issued,
-                   untracked_issued));
-    expect_that(tracked_issued == TRACKER_ENTRIES,
-                $sformatf("alias (e): %0d tracked reads reached slave 0, expected %0d", tracked_issued,
-                          TRACKER_ENTRIES));
-    expect_that(untracked_issued == 2, "alias (e): untracked reads were held by the full tracker");
-
-    // (f) writes of every master against every held line, released one by one in the order of the writes
-    note("alias (f): writes of every master against the full tracker");
-    for (int m = 0; m < NUM_MASTERS; m++)
+    if (chosen("e")) begin
+      note("alias (e): tracker full");
+      for (int i = 0; i < 10; i++) begin
+        read_hold[shared_line(24'(24'h01_0000 + i * 1024))] = 1;
+        push_read(i % 5, 4'(8 + i / 5), address(W_SHARED_A, 24'(24'h01_0000 + i * 1024)), 8'd1, 3'd3, BURST_INCR, 3'd0,
+                  0);
+      end
+      wait_cycles(40);
+      push_read(6, 4'd12, address(W_SHARED_U, 24'h01_8000), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
+      push_read(6, 4'd13, address(W_SHARED_U, 24'h01_8400), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
+      wait_cycles(40);
+      tracked_issued = 0;
       for (int i = 0; i < 10; i++)
-        push_write(m, 4'd14, address(W_SHARED_B, 24'(24'h01_0000 + i * 1024)), 8'd0, 3'd3, BURST_INCR, 3'd0, 0,
-                   DATA_RANDOM);
-    for (int i = 0; i < 10; i++) begin
-      wait_cycles(30);
-      read_hold.delete(shared_line(24'(24'h01_0000 + i * 1024)));
+        tracked_issued += board.issued_count(i % 5, 0, 4'(8 + i / 5));
+      untracked_issued = board.issued_count(6, 0, 4'd12) + board.issued_count(6, 0, 4'd13);
+      note($sformatf("alias (e): %0d tracked reads at slave 0 with all held, %0d untracked passed", tracked_issued,
+                     untracked_issued));
+      expect_that(tracked_issued == TRACKER_ENTRIES,
+                  $sformatf("alias (e): %0d tracked reads reached slave 0, expected %0d", tracked_issued,
+                            TRACKER_ENTRIES));
+      expect_that(untracked_issued == 2, "alias (e): untracked reads were held by the full tracker");
+
+      // (f) writes of every master against every held line, released one by one in the order of the writes
+      note("alias (f): writes of every master against the full tracker");
+      for (int m = 0; m < NUM_MASTERS; m++)
+        for (int i = 0; i < 10; i++)
+          push_write(m, 4'd14, address(W_SHARED_B, 24'(24'h01_0000 + i * 1024)), 8'd0, 3'd3, BURST_INCR, 3'd0, 0,
+                     DATA_RANDOM);
+      for (int i = 0; i < 10; i++) begin
+        wait_cycles(30);
+        read_hold.delete(shared_line(24'(24'h01_0000 + i * 1024)));
+      end
+      wait_idle(1000);
+      expect_that(board.peak_tracked[0] == TRACKER_ENTRIES,
+                  $sformatf("alias (e): at most %0d tracked reads were out at slave 0", board.peak_tracked[0]));
     end
-    wait_idle(1000);
-    expect_that(board.peak_tracked[0] == TRACKER_ENTRIES,
-                $sformatf("alias (e): at most %0d tracked reads were out at slave 0", board.peak_tracked[0]));
+
+    // Counterexamples of the protocol models
+    if (chosen("g3") || chosen("g3_free") || chosen("g4") || chosen("g4_tracked") || chosen("g5") || chosen("m4"))
+      model_windows();
+    if (chosen("g3"))
+      alias_g3_write_granted();
+    if (chosen("g3_free")) begin
+      alias_g3_entry_freed(1, 4'd2);
+      alias_g3_entry_freed(2, 4'd3);
+    end
+    if (chosen("g4"))
+      alias_g4(0, 4'd4);
+    if (chosen("g4_tracked"))
+      alias_g4(1, 4'd6);
+    if (chosen("g5"))
+      alias_g5();
+    if (chosen("m4"))
+      alias_m4();
+  endtask
+
+  // Point windows 2 and 5 (group 3) and 7 (group 0) of masters 0 to 2 at line L
+  //
+  // Slave 0 also keeps line order from here on. It serves a read and a write
+  // of one line whole and in the order in which it accepted them, which the
+  // block relies on, so a read returns the old or the new line.
+  task automatic model_windows();
+    for (int m = 0; m <= 2; m++) begin
+      write_window(m, W_MODEL_WRITE, make_entry(MODEL_BASE, 1, 1, 1, 0, MODEL_GROUP, 8'(m)));
+      write_window(m, W_MODEL_READ, make_entry(MODEL_BASE, 1, 1, 1, 0, MODEL_GROUP, 8'(m)));
+      write_window(m, W_MODEL_UNTRACKED, make_entry(MODEL_BASE, 1, 1, 1, 0, 4'd0, 8'(m)));
+    end
+    bank_line_order[0] = 1;
+    note("windows 2, 5 and 7 of masters 0 to 2 now reach line L on slave 0");
+  endtask
+
+  // Make master 0 the last AW grant of slave 0, so that every other master wins a tie against it
+  task automatic aw_grant_to_master0();
+    push_write(0, 4'd15, address(W_PRIVATE, 24'h20_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_idle(200);
+  endtask
+
+  // Single-beat write of a master to its own line on slave 0
+  function automatic void push_private_write(int master);
+    push_write(master, 4'd0, address(W_PRIVATE, 24'h20_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+  endfunction
+
+  function automatic xbar_transaction private_write(int master);
+    return board.find(master, 1, 4'd0, address(W_PRIVATE, 24'h20_0000));
+  endfunction
+
+  // G3: a write granted in the first cycle of a matching read at its head
+  //
+  // Cycle n-1: W reaches its AW head and loses to master 3's write. Cycle n:
+  // R reaches its AR head, and W is granted. R's write mask must not keep W.
+  task automatic alias_g3_write_granted();
+    xbar_transaction write_other;
+    xbar_transaction write_w;
+    xbar_transaction read_r;
+
+    note("alias G3: write granted in the first cycle of a matching read");
+    aw_grant_to_master0();
+    push_private_write(3);
+    push_write(0, 4'd1, address(W_MODEL_WRITE, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_cycles(1);
+    push_read(1, 4'd1, address(W_MODEL_READ, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+    wait_idle(300);
+
+    write_other = private_write(3);
+    write_w = board.find(0, 1, 4'd1, address(W_MODEL_WRITE, 24'h00_0000));
+    read_r = board.find(1, 0, 4'd1, address(W_MODEL_READ, 24'h00_0000));
+    if (write_other == null || write_w == null || read_r == null) begin
+      fail("alias G3: a request was never accepted");
+      return;
+    end
+    note($sformatf("alias G3: W accepted in cycle %0d, master 3's write at slave 0 in %0d, W in %0d, R in %0d",
+                   write_w.accept_cycle, write_other.issue_cycle, write_w.issue_cycle, read_r.issue_cycle));
+
+    // Check that W waits one cycle at its head and R arrives in the cycle of W's grant
+    expect_that(write_other.accept_cycle == write_w.accept_cycle && read_r.accept_cycle == write_w.accept_cycle + 1
+                && write_other.issue_cycle == write_w.accept_cycle + 6
+                && write_w.issue_cycle == write_w.accept_cycle + 7,
+                "alias G3: scenario not reproduced, W did not lose exactly one cycle as R arrived");
+
+    // Check that R is granted in the next cycle and completes
+    expect_that(read_r.issue_cycle == write_w.issue_cycle + 1,
+                $sformatf("alias G3: R reached slave 0 in cycle %0d, expected %0d, one after W", read_r.issue_cycle,
+                          write_w.issue_cycle + 1));
+    expect_that(read_r.master_done_cycle >= 0, "alias G3: R never completed");
+  endtask
+
+  // G3, second form: a write that reaches its head in the cycle in which the matching entry is freed
+  //
+  // R's last beat is accepted at slave 0 in cycle E. The ports do not show
+  // the cycle of the free, so W is brought to its AW head in E+1, or in E+2
+  // with the second offset, and must then be granted by E+3.
+  task automatic alias_g3_entry_freed(int offset, bit [ID_BITS-1:0] id);
+    string name;
+    bit [31:0] line;
+    xbar_transaction read_r;
+    xbar_transaction write_w;
+
+    name = $sformatf("alias G3, second form, W at its head in E+%0d", offset);
+    note($sformatf("%s: write reaching its head as the matching entry is freed", name));
+    line = model_line(24'h00_0000);
+    read_hold[line] = 1;
+    push_read(1, id, address(W_MODEL_READ, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
+    await_transaction(1, 0, id, address(W_MODEL_READ, 24'h00_0000), read_r);
+    wait_cycles(12);
+
+    // Release R's beat one or two cycles after W is offered
+    push_write(0, id, address(W_MODEL_WRITE, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_cycles(3 - offset);
+    read_hold.delete(line);
+    wait_idle(300);
+
+    write_w = board.find(0, 1, id, address(W_MODEL_WRITE, 24'h00_0000));
+    if (read_r == null || write_w == null) begin
+      fail($sformatf("%s: a request was never accepted", name));
+      return;
+    end
+    note($sformatf("%s: R's last beat at slave 0 in cycle %0d, W accepted in %0d, at slave 0 in %0d", name,
+                   read_r.slave_done_cycle, write_w.accept_cycle, write_w.issue_cycle));
+    expect_that(read_r.issue_cycle >= 0 && read_r.issue_cycle < write_w.accept_cycle
+                && write_w.accept_cycle + 3 == read_r.slave_done_cycle + offset,
+                $sformatf("%s: scenario not reproduced", name));
+    if (write_w.issue_cycle < 0)
+      fail($sformatf("%s: W never reached slave 0", name));
+    else
+      expect_that(write_w.issue_cycle - GRANT_TO_VALID > read_r.slave_done_cycle
+                  && write_w.issue_cycle - GRANT_TO_VALID <= read_r.slave_done_cycle + FREE_TO_GRANT,
+                  $sformatf("%s: W granted by cycle %0d, expected after %0d and by %0d", name,
+                            write_w.issue_cycle - GRANT_TO_VALID, read_r.slave_done_cycle,
+                            read_r.slave_done_cycle + FREE_TO_GRANT));
+  endtask
+
+  // G4: a pending read granted in the write's first cycle, then another read of its master
+  //
+  // Cycle n: R and W reach their heads together and R is granted. Cycle n+1:
+  // master 1's next read U reaches its head and is granted. U goes through
+  // window 7 (group 0) as in the model, or, in the tracked form, through
+  // window 5 to another line of slave 0. W must wait for R's last beat.
+  task automatic alias_g4(bit tracked_next, bit [ID_BITS-1:0] id);
+    string name;
+    bit [31:0] line;
+    xbar_transaction read_r;
+    xbar_transaction read_next;
+    xbar_transaction write_w;
+    bit [31:0] next_addr;
+
+    name = "alias G4";
+    if (tracked_next)
+      name = "alias G4, tracked form";
+    note($sformatf("%s: pending read granted in the write's first cycle, then another read of its master", name));
+    line = model_line(24'h00_0000);
+    next_addr = address(tracked_next ? W_MODEL_READ : W_MODEL_UNTRACKED, 24'h00_0400);
+    read_extra_latency[line] = 20;
+    push_read(1, id, address(W_MODEL_READ, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+    push_read(1, id + 4'd1, next_addr, 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
+    push_write(0, id, address(W_MODEL_WRITE, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_idle(300);
+    read_extra_latency.delete(line);
+
+    read_r = board.find(1, 0, id, address(W_MODEL_READ, 24'h00_0000));
+    read_next = board.find(1, 0, id + 4'd1, next_addr);
+    write_w = board.find(0, 1, id, address(W_MODEL_WRITE, 24'h00_0000));
+    if (read_r == null || read_next == null || write_w == null) begin
+      fail($sformatf("%s: a request was never accepted", name));
+      return;
+    end
+    note($sformatf("%s: R and U at slave 0 in cycles %0d and %0d, R's last beat in %0d, W at slave 0 in %0d", name,
+                   read_r.issue_cycle, read_next.issue_cycle, read_r.slave_done_cycle, write_w.issue_cycle));
+
+    // Check that R and W reach their heads in cycle n with R granted, and U is granted in n+1
+    expect_that(read_r.accept_cycle == write_w.accept_cycle && read_next.accept_cycle == read_r.accept_cycle + 1
+                && read_r.issue_cycle == read_r.accept_cycle + 6 && read_next.issue_cycle == read_next.accept_cycle + 6,
+                $sformatf("%s: scenario not reproduced, R and U were not granted in their first cycles", name));
+
+    // Check that W waits for R's last beat, and no longer
+    if (write_w.issue_cycle < 0) begin
+      fail($sformatf("%s: W never reached slave 0", name));
+    end else begin
+      expect_that(write_w.issue_cycle - GRANT_TO_VALID > read_r.slave_done_cycle,
+                  $sformatf("%s: W granted by cycle %0d while R was out until %0d", name,
+                            write_w.issue_cycle - GRANT_TO_VALID, read_r.slave_done_cycle));
+      expect_that(write_w.issue_cycle - GRANT_TO_VALID <= read_r.slave_done_cycle + FREE_TO_GRANT,
+                  $sformatf("%s: W granted in cycle %0d, expected by %0d", name, write_w.issue_cycle - GRANT_TO_VALID,
+                            read_r.slave_done_cycle + FREE_TO_GRANT));
+    end
+  endtask
+
+  // G5: two polling readers and a writer on line L
+  //
+  // Masters 1 and 2 keep two reads of L each in flight and reissue as soon as
+  // one returns. No read that reached its head after W's first cycle may be
+  // granted before W, so W must be granted once the reads granted before it
+  // have returned.
+  task automatic alias_g5();
+    longint start;
+    int polls[NUM_MASTERS];
+    xbar_transaction write_w;
+    xbar_transaction read;
+    int earlier;
+    int later;
+    longint last_return;
+    longint latest_grant;
+
+    note("alias G5: polling readers and a writer on one line");
+    start = cycle;
+    foreach (polls[m])
+      polls[m] = 0;
+    while (cycle < start + 300) begin
+      for (int m = 1; m <= 2; m++)
+        if (ar_queue[m].size() == 0 && polls[m] - board.completed_reads[m] < 2) begin
+          push_read(m, 4'd8, address(W_MODEL_READ, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+          polls[m]++;
+        end
+      if (cycle == start + 40)
+        push_write(0, 4'd8, address(W_MODEL_WRITE, 24'h00_0000), 8'd1, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+      @(negedge clk);
+    end
+    wait_idle(500);
+
+    write_w = board.find(0, 1, 4'd8, address(W_MODEL_WRITE, 24'h00_0000));
+    if (write_w == null || write_w.issue_cycle < 0) begin
+      fail("alias G5: W never reached slave 0");
+      return;
+    end
+
+    // Sort the polling reads into those granted before W and those that reached their heads after W's first cycle
+    earlier = 0;
+    later = 0;
+    last_return = -1;
+    foreach (board.history[i]) begin
+      read = board.history[i];
+      if (read.request.write || read.accept_cycle < start || read.request.addr != address(W_MODEL_READ, 24'h00_0000))
+        continue;
+      if (read.issue_cycle < 0) begin
+        fail($sformatf("alias G5: %s never reached slave 0", read.describe()));
+        continue;
+      end
+      if (read.accept_cycle > write_w.accept_cycle) begin
+        later++;
+        expect_that(read.issue_cycle > write_w.issue_cycle,
+                    $sformatf("alias G5: %s reached its head after W's first cycle but slave 0 in cycle %0d, W in %0d",
+                              read.describe(), read.issue_cycle, write_w.issue_cycle));
+      end
+      if (read.issue_cycle < write_w.issue_cycle) begin
+        earlier++;
+        if (read.slave_done_cycle > last_return)
+          last_return = read.slave_done_cycle;
+      end
+    end
+    latest_grant = write_w.accept_cycle + 3;
+    if (last_return + FREE_TO_GRANT > latest_grant)
+      latest_grant = last_return + FREE_TO_GRANT;
+    note($sformatf("alias G5: W waited %0d cycles at its head, %0d reads reached slave 0 before it, %0d later after it",
+                   write_w.issue_cycle - GRANT_TO_VALID - (write_w.accept_cycle + 3), earlier, later));
+
+    // Check that reads were out when W arrived and more came after it
+    expect_that(earlier > 0 && later > 0, "alias G5: scenario not reproduced, the readers did not poll around W");
+
+    // Check that W is granted once the reads granted before it have returned
+    expect_that(write_w.issue_cycle - GRANT_TO_VALID <= latest_grant,
+                $sformatf("alias G5: W granted in cycle %0d, expected by %0d", write_w.issue_cycle - GRANT_TO_VALID,
+                          latest_grant));
+  endtask
+
+  // M4: a read that follows a write whose data are still arriving at the bank
+  //
+  // W waits two cycles at its head, losing to masters 3 and 4, and R reaches
+  // its head in W's second cycle, so it waits for W's grant. W's beats come
+  // slowly, and R reaches slave 0 before they are complete. R must return the
+  // old or the new line, whole.
+  task automatic alias_m4();
+    bit [EXT_ADDR_BITS-1:0] base;
+    bit [DATA_BITS-1:0] old_line[32];
+    bit [DATA_BITS-1:0] new_line[32];
+    xbar_transaction write_w;
+    xbar_transaction read_r;
+    int beats_at_bank;
+    int old_beats;
+    int new_beats;
+    int waited;
+
+    note("alias M4: read that follows a write, with the write's data still arriving");
+    aw_grant_to_master0();
+    base = {MODEL_BASE, 24'h00_0000};
+    for (int beat = 0; beat < 32; beat++)
+      old_line[beat] = memory.read(beat_address(base, 8'd31, 3'd3, BURST_INCR, beat));
+
+    // Offer W with a gap of three cycles before each beat
+    push_private_write(3);
+    push_private_write(4);
+    push_write(0, 4'd9, address(W_MODEL_WRITE, 24'h00_0000), 8'd31, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    for (int i = w_queue[0].size() - 32; i < w_queue[0].size(); i++)
+      w_queue[0][i].gap = 3;
+    wait_cycles(1);
+    push_read(1, 4'd9, address(W_MODEL_READ, 24'h00_0000), 8'd31, 3'd3, BURST_INCR, 3'd0, 0);
+
+    // Count W's beats at slave 0 when R's AR arrives there
+    await_transaction(1, 0, 4'd9, address(W_MODEL_READ, 24'h00_0000), read_r);
+    write_w = board.find(0, 1, 4'd9, address(W_MODEL_WRITE, 24'h00_0000));
+    waited = 0;
+    while (read_r != null && read_r.issue_cycle < 0 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    beats_at_bank = write_w != null ? write_w.slave_w_beats : -1;
+    wait_idle(600);
+
+    if (write_w == null || read_r == null || private_write(3) == null || private_write(4) == null) begin
+      fail("alias M4: a request was never accepted");
+      return;
+    end
+    note($sformatf("alias M4: W at slave 0 in cycle %0d, R in %0d with %0d of W's 32 beats there", write_w.issue_cycle,
+                   read_r.issue_cycle, beats_at_bank));
+
+    // Check that W loses two cycles, R arrives in the second, and W's data are incomplete at R's AR
+    expect_that(private_write(3).accept_cycle == write_w.accept_cycle
+                && private_write(4).accept_cycle == write_w.accept_cycle
+                && read_r.accept_cycle == write_w.accept_cycle + 1 && write_w.issue_cycle == write_w.accept_cycle + 8
+                && beats_at_bank < 32,
+                "alias M4: scenario not reproduced, R did not reach its head while W waited, ahead of W's data");
+
+    // Check that R is granted in the cycle after W
+    expect_that(read_r.issue_cycle == write_w.issue_cycle + 1,
+                $sformatf("alias M4: R reached slave 0 in cycle %0d, expected %0d, one after W", read_r.issue_cycle,
+                          write_w.issue_cycle + 1));
+
+    // Check that R returns the old line or the new line, whole
+    old_beats = 0;
+    new_beats = 0;
+    for (int beat = 0; beat < 32; beat++) begin
+      new_line[beat] = old_line[beat];
+      if (beat < write_w.wdata.size())
+        for (int lane = 0; lane < STRB_BITS; lane++)
+          if (write_w.wstrb[beat][lane])
+            new_line[beat][lane*8 +: 8] = write_w.wdata[beat][lane*8 +: 8];
+      if (beat < read_r.rdata.size()) begin
+        old_beats += read_r.rdata[beat] == old_line[beat];
+        new_beats += read_r.rdata[beat] == new_line[beat];
+      end
+    end
+    note($sformatf("alias M4: R returned %0d beats of the old line and %0d of the new", old_beats, new_beats));
+    expect_that(old_beats == 32 || new_beats == 32,
+                $sformatf("alias M4: R returned a mix, %0d beats old and %0d new of 32", old_beats, new_beats));
   endtask
 
   // Local errors, their order, and the register map

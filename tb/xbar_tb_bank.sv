@@ -50,6 +50,7 @@ module xbar_tb_bank
     bit [1:0] burst;
     longint ready_cycle;
     int beat;
+    longint arrival;
   } bank_access;
 
   typedef struct {
@@ -67,6 +68,7 @@ module xbar_tb_bank
   bit early_last[$];
   bit [1:0] write_resp;
 
+  longint accepted;
   int current;
   bit r_on;
   bit [SLAVE_ID_BITS-1:0] r_id;
@@ -105,10 +107,29 @@ module xbar_tb_bank
     return read_hold.exists(line) && read_hold[line];
   endfunction
 
+  // Serve a read and a write of one line whole and in the order of acceptance, when asked to keep line order
+  function automatic bit read_waits(int index);
+    if (!bank_line_order[INDEX])
+      return 0;
+    foreach (writes[i])
+      if (line_of(writes[i].addr) == line_of(reads[index].addr) && writes[i].arrival < reads[index].arrival)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit write_waits(bank_access access);
+    if (!bank_line_order[INDEX])
+      return 0;
+    foreach (reads[i])
+      if (line_of(reads[i].addr) == line_of(access.addr) && reads[i].arrival < access.arrival)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic int choose_read();
     int ready[$];
     for (int i = 0; i < reads.size(); i++)
-      if (reads[i].ready_cycle <= cycle + 1 && first_of_id(i) && !held(reads[i]))
+      if (reads[i].ready_cycle <= cycle + 1 && first_of_id(i) && !held(reads[i]) && !read_waits(i))
         ready.push_back(i);
     if (ready.size() == 0)
       return -1;
@@ -134,7 +155,7 @@ module xbar_tb_bank
   // Store W beats into the memory once their AW is known
   function automatic void take_beats();
     bank_access access;
-    while (writes.size() > 0 && early_data.size() > 0) begin
+    while (writes.size() > 0 && early_data.size() > 0 && !write_waits(writes[0])) begin
       access = writes[0];
       if (early_last[0] != (access.beat == int'(access.len)))
         fail($sformatf("slave %0d W beat %0d of ID %h has wlast %0d for len %0d", INDEX, access.beat, access.id,
@@ -174,17 +195,21 @@ module xbar_tb_bank
       wready_next = 0;
     end else begin
       // Take requests
+      if (awvalid && awready) begin
+        access = '{id: awid, addr: awaddr, len: awlen, size: awsize, burst: awburst, ready_cycle: 0, beat: 0,
+                   arrival: accepted};
+        accepted++;
+        writes.push_back(access);
+      end
       if (arvalid && arready) begin
-        access = '{id: arid, addr: araddr, len: arlen, size: arsize, burst: arburst, ready_cycle: 0, beat: 0};
+        access = '{id: arid, addr: araddr, len: arlen, size: arsize, burst: arburst, ready_cycle: 0, beat: 0,
+                   arrival: accepted};
+        accepted++;
         line = line_of(araddr);
         access.ready_cycle = cycle + random_range(read_latency_min[INDEX], read_latency_max[INDEX], STREAM);
         if (read_extra_latency.exists(line))
           access.ready_cycle += read_extra_latency[line];
         reads.push_back(access);
-      end
-      if (awvalid && awready) begin
-        access = '{id: awid, addr: awaddr, len: awlen, size: awsize, burst: awburst, ready_cycle: 0, beat: 0};
-        writes.push_back(access);
       end
       if (wvalid && wready) begin
         early_data.push_back(wdata);
@@ -255,6 +280,7 @@ module xbar_tb_bank
   end
 
   initial begin
+    accepted = 0;
     current = -1;
     r_on = 0;
     b_on = 0;

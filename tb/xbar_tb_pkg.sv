@@ -50,6 +50,7 @@ package xbar_tb_pkg;
   bit bank_w_waits_for_aw[NUM_SLAVES];
   bit bank_random_order[NUM_SLAVES];
   bit bank_interleave[NUM_SLAVES];
+  bit bank_line_order[NUM_SLAVES];
   bit stall_requests[NUM_SLAVES];
   bit read_hold[bit [31:0]];
   bit write_hold[bit [31:0]];
@@ -143,6 +144,7 @@ package xbar_tb_pkg;
       bank_w_waits_for_aw[k] = 0;
       bank_random_order[k] = 0;
       bank_interleave[k] = 0;
+      bank_line_order[k] = 0;
       stall_requests[k] = 0;
     end
     read_hold.delete();
