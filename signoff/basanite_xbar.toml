@@ -1,4 +1,4 @@
-include = "signoff/basanite_xbar.limits.toml"
+include = ["signoff/basanite_xbar.limits.toml", "signoff/basanite_xbar.bumps.toml"]
 design = "design.json"
 
 [files]
