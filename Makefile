@@ -165,7 +165,20 @@ basanite_xbar_VIEWS := build/xbar_master/xbar_master.lef build/xbar_master/xbar_
 basanite_xbar_EARLY_VIEWS := $(subst build/xbar_master/,build/xbar_master/place_views/,$(basanite_xbar_VIEWS))
 basanite_xbar_EARLY_ENV := PARTITION_VIEWS=build/xbar_master/place_views
 
+# The top stitches its chains through the partitions' chains before its tree
+basanite_xbar_CTS_SOURCE := 3_scan
+
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+.PHONY: basanite_xbar-scan
+basanite_xbar-scan: build/basanite_xbar/3_scan.odb
+
+build/basanite_xbar/3_scan.key: build/basanite_xbar/3_place.odb constraints/basanite_xbar_func.sdc flow/lib/setup.tcl \
+		flow/lib/procs.tcl flow/basanite_xbar/setup.tcl flow/basanite_xbar/scan.tcl FORCE
+	$(call write_key,basanite_xbar scan)
+
+build/basanite_xbar/3_scan.odb: build/basanite_xbar/3_scan.key
+	$(call run_tool,env $(basanite_xbar_ENV) $(basanite_xbar_EARLY_ENV) $(OPENROAD) -no_init -exit flow/basanite_xbar/scan.tcl,build/basanite_xbar/logs/3_scan.log)
 
 # Bump feed points on the top's grid, for sign-off's power sources
 .PHONY: basanite_xbar-bumps
@@ -191,6 +204,7 @@ endif
 # Continuous integration
 include ci.mk
 include checks/checks.mk
+include checks/targets.mk
 
 # Placement pictures, drawn from the placed database
 PICTURE_WIDTH ?= 700
@@ -200,3 +214,9 @@ $(foreach block,$(BLOCKS),$(block)-picture): %-picture: build/%/3_place.odb
 	PICTURE_ODB=$< PICTURE_DUMP=build/pictures/$*_place.txt $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
 	  > build/pictures/$*_picture.log 2>&1
 	$(PYTHON) flow/lib/draw_placement.py build/pictures/$*_place.txt build/pictures/$*_place.png $(PICTURE_WIDTH)
+
+# Hold the committed bump map to the one the floorplan gives
+.PHONY: basanite_xbar-bumps-check
+basanite_xbar-bumps-check: build/basanite_xbar/bumps.toml
+	@cmp -s $< signoff/basanite_xbar.bumps.toml || { echo "signoff/basanite_xbar.bumps.toml differs from $<"; exit 1; }
+	@echo "bump map matches the floorplan"

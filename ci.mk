@@ -29,6 +29,8 @@ ci-partition: build/xbar_master/3_place.odb
 	$(MAKE) --no-print-directory check-scan-fault FAULT_NETLIST=build/checks/xbar_master_place.v
 	$(MAKE) --no-print-directory check-reset BLOCK=xbar_master NETLIST=build/checks/xbar_master_place.v
 	$(MAKE) --no-print-directory check-reset-fault FAULT_NETLIST=build/checks/xbar_master_place.v
+	$(MAKE) --no-print-directory check-targets-fault
+	$(MAKE) --no-print-directory check-ir-maps-fault
 
 # Top's synthesized netlist against its constraints
 ci-top: build/basanite_xbar/1_synth.v $(basanite_xbar_VIEWS)

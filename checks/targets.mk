@@ -1,0 +1,108 @@
+# Project checks outside sign-off
+
+STA ?= sta
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+SIGNOFF_OUT ?= build/signoff
+TARGETS_STAGE ?= 6_final
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
+
+.PHONY: signoff-checks signoff-checks-fault check-floorplan-final check-targets check-targets-fault check-targets-fault-top \
+	check-flat-timing $(FLAT_SESSIONS) check-flat-timing-fault check-ir-maps check-ir-maps-fault
+
+# Every check on the final databases and sign-off runs of both levels
+signoff-checks: check-floorplan-final check-targets check-flat-timing check-ir-maps
+	@echo "signoff checks: all passed"
+
+# Every check on its planted faults
+signoff-checks-fault: check-targets-fault check-targets-fault-top check-flat-timing-fault check-ir-maps-fault
+	@echo "signoff checks: every planted fault found"
+
+# Floorplan targets on the final databases
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan BLOCK=xbar_master ODB=build/xbar_master/$(TARGETS_STAGE).odb STAGE=final
+	$(MAKE) --no-print-directory check-floorplan BLOCK=basanite_xbar ODB=build/basanite_xbar/$(TARGETS_STAGE).odb STAGE=final
+
+# Targets that sign-off does not measure; the top reads the partition's insertion delay from its log
+check-targets:
+	@mkdir -p build/checks
+	@status=0; for block in xbar_master basanite_xbar; do \
+	  echo "targets: $$block"; \
+	  BLOCK=$$block ODB=build/$$block/$(TARGETS_STAGE).odb $(OPENROAD) -no_init -exit checks/targets.tcl \
+	    > build/checks/targets_$$block.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|see|TARGETS)' build/checks/targets_$$block.log || status=1; \
+	done; exit $$status
+
+# Plant an SLVT share over the limit in a copy of the placed partition, which has no clock tree either
+check-targets-fault: build/xbar_master/3_place.odb
+	@mkdir -p build/checks
+	ODB=$< OUT=build/checks/targets_fault.odb $(OPENROAD) -no_init -exit tests/cases/targets_fault.tcl \
+	  > build/checks/targets_fault_make.log 2>&1
+	BLOCK=xbar_master ODB=build/checks/targets_fault.odb $(OPENROAD) -no_init -exit checks/targets.tcl \
+	  > build/checks/targets_fault.log 2>&1 || true
+	@for expected in 'FAIL +xbar_master +slvt_share' 'FAIL +xbar_master +clock_tree'; do \
+	  if grep -Eq "$$expected" build/checks/targets_fault.log; then echo "fault found: $$expected"; \
+	  else echo "fault missed: $$expected"; exit 1; fi; \
+	done
+	@grep -q 'TARGETS FAIL' build/checks/targets_fault.log
+
+# Drop one pad from a copy of the top's bump map
+check-targets-fault-top: build/basanite_xbar/3_place.odb build/basanite_xbar/bumps.toml
+	@mkdir -p build/checks
+	BUMPS=build/basanite_xbar/bumps.toml OUT=build/checks/bumps_fault.toml $(OPENROAD) -no_init -exit \
+	  tests/cases/bumps_fault.tcl > build/checks/bumps_fault_make.log 2>&1
+	BLOCK=basanite_xbar ODB=$< BUMPS=build/checks/bumps_fault.toml $(OPENROAD) -no_init -exit checks/targets.tcl \
+	  > build/checks/bumps_fault.log 2>&1 || true
+	@if grep -Eq 'FAIL +basanite_xbar +bumps .*pads on a grid of' build/checks/bumps_fault.log; then \
+	  echo "fault found: missing bump pad"; else echo "fault missed: missing bump pad"; exit 1; fi
+	@grep -q 'TARGETS FAIL' build/checks/bumps_fault.log
+
+# Flat timing of the top with every partition copy, one session a mode and corner
+define flat_session
+check-flat-timing-$(1)-$(2):
+	@mkdir -p build/checks/flat
+	TOP_OUT=$(SIGNOFF_OUT)/basanite_xbar PARTITION_OUT=$(SIGNOFF_OUT)/xbar_master MODE=$(1) CORNER=$(2) \
+	  $(STA) -no_init -threads $(THREADS) -exit checks/flat_timing.tcl > build/checks/flat/$(1)_$(2).log 2>&1 || true
+	@grep -E '^(flat|FLAT)' build/checks/flat/$(1)_$(2).log
+	@grep -q 'FLAT TIMING PASS' build/checks/flat/$(1)_$(2).log
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+check-flat-timing: $(FLAT_SESSIONS)
+	@echo "flat timing: $(FLAT_MODES) at $(FLAT_CORNERS) passed"
+
+# Plant an unknown cell, dropped nets and a missing corner in copies of both runs
+check-flat-timing-fault:
+	@mkdir -p build/checks/flat_fault
+	TOP_OUT=$(SIGNOFF_OUT)/basanite_xbar PARTITION_OUT=$(SIGNOFF_OUT)/xbar_master FAULT_DIR=build/checks/flat_fault \
+	  $(STA) -no_init -exit tests/cases/flat_timing_fault.tcl > build/checks/flat_fault/make.log 2>&1
+	@for corner in slow fast; do \
+	  TOP_OUT=build/checks/flat_fault/basanite_xbar PARTITION_OUT=build/checks/flat_fault/xbar_master \
+	  REPORT_DIR=build/checks/flat_fault MODE=func CORNER=$$corner \
+	    $(STA) -no_init -threads $(THREADS) -exit checks/flat_timing.tcl > build/checks/flat_fault/$$corner.log 2>&1 || true; \
+	done
+	@for expected in 'slow:have no Liberty cell' 'slow:loaded nets have no parasitics' 'fast:FF.spef is missing'; do \
+	  if grep -q "$${expected#*:}" build/checks/flat_fault/$${expected%%:*}.log; then echo "fault found: $$expected"; \
+	  else echo "fault missed: $$expected"; exit 1; fi; \
+	done
+	@grep -q 'FLAT TIMING FAIL func slow' build/checks/flat_fault/slow.log
+	@grep -q 'FLAT TIMING FAIL func fast' build/checks/flat_fault/fast.log
+
+# Static IR-drop maps of both rails at both levels
+check-ir-maps:
+	$(CHECK_PYTHON) checks/ir_map.py $(SIGNOFF_OUT)/xbar_master $(SIGNOFF_OUT)/basanite_xbar --pictures build/checks/ir
+
+# Read an unparsable, a missing and an empty voltage file
+check-ir-maps-fault:
+	@rm -rf build/checks/ir_fault
+	@mkdir -p build/checks/ir_fault
+	cp -r tests/cases/ir_fault build/checks/ir_fault/empty
+	: > build/checks/ir_fault/empty/ir/VDD.voltage.csv
+	$(CHECK_PYTHON) checks/ir_map.py tests/cases/ir_fault build/checks/ir_fault/empty --pictures build/checks/ir_fault \
+	  > build/checks/ir_fault/fault.log 2>&1 || true
+	@for expected in 'line 4: cannot read' 'ir_fault/ir/VSS.voltage.csv is missing' 'empty/ir/VDD.voltage.csv is empty'; do \
+	  if grep -q "$$expected" build/checks/ir_fault/fault.log; then echo "fault found: $$expected"; \
+	  else echo "fault missed: $$expected"; exit 1; fi; \
+	done
+	@grep -q 'IR MAPS FAIL' build/checks/ir_fault/fault.log
