@@ -173,12 +173,13 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 .PHONY: basanite_xbar-scan
 basanite_xbar-scan: build/basanite_xbar/3_scan.odb
 
-build/basanite_xbar/3_scan.key: build/basanite_xbar/3_place.odb constraints/basanite_xbar_func.sdc flow/lib/setup.tcl \
-		flow/lib/procs.tcl flow/basanite_xbar/setup.tcl flow/basanite_xbar/scan.tcl FORCE
+build/basanite_xbar/3_scan.key: build/basanite_xbar/3_place.odb build/xbar_master/3_place.odb constraints/basanite_xbar_func.sdc \
+		flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/report.tcl flow/basanite_xbar/setup.tcl flow/basanite_xbar/scan.tcl FORCE
 	$(call write_key,basanite_xbar scan)
 
 build/basanite_xbar/3_scan.odb: build/basanite_xbar/3_scan.key
-	$(call run_tool,env $(basanite_xbar_ENV) $(basanite_xbar_EARLY_ENV) $(OPENROAD) -no_init -exit flow/basanite_xbar/scan.tcl,build/basanite_xbar/logs/3_scan.log)
+	$(call run_tool,env $(basanite_xbar_ENV) $(basanite_xbar_EARLY_ENV) PARTITION_SCAN_ODB=build/xbar_master/3_place.odb \
+	  $(OPENROAD) -no_init -exit flow/basanite_xbar/scan.tcl,build/basanite_xbar/logs/3_scan.log)
 
 # Bump feed points on the top's grid, for sign-off's power sources
 .PHONY: basanite_xbar-bumps

@@ -303,7 +303,7 @@ if {$block eq "xbar_master"} {
 
 # Check scan: every flip-flop a scan flip-flop on the scan enable
 # Follow a net back through buffers to the net that feeds them
-proc enable_source {net} {
+proc source_net {net} {
   for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -332,7 +332,7 @@ foreach inst [$db_block getInsts] {
     continue
   }
   incr flops
-  if {[enable_source [[$inst findITerm SE] getNet]] ne $scan_enable_net} {
+  if {[source_net [[$inst findITerm SE] getNet]] ne $scan_enable_net} {
     incr loose_enable
   }
 }
@@ -347,61 +347,158 @@ if {$plain == 0 && $loose_enable == 0 && $flops > 0} {
 }
 
 # Trace each chain from its scan input to its scan output
-# A chain steps from a register's output net to the register whose SI is on it.
-set next_by_net [dict create]
-foreach inst [$db_block getInsts] {
-  set scan_pin [$inst findITerm SI]
-  if {$scan_pin eq "NULL" || [$scan_pin getNet] eq "NULL"} {
+# A chain steps from an output net, through any buffers, to the register whose
+# SI is on it, to a lockup latch (D) or to a partition (scan_in[j], leaving at
+# scan_out[j]). A partition counts the length of its own chain.
+proc chain_steps {block} {
+  set steps [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set pairs {}
+    if {[regexp {^SDF} [$master getName]]} {
+      set pairs {{SI QN}}
+    } elseif {[regexp {^DLL} [$master getName]]} {
+      set pairs {{D Q}}
+    } elseif {[$master isBlock]} {
+      foreach mterm [$master getMTerms] {
+        if {[regexp {^scan_in\[(\d+)\]$} [$mterm getName] -> bit]} {
+          lappend pairs [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+        }
+      }
+    }
+    foreach pair $pairs {
+      lassign $pair input output
+      set in_term [$inst findITerm $input]
+      set out_term [$inst findITerm $output]
+      if {$in_term eq "NULL" || $out_term eq "NULL" || [$in_term getNet] eq "NULL" || [$out_term getNet] eq "NULL"} {
+        continue
+      }
+      set key [[source_net [$in_term getNet]] getName]
+      if {[dict exists $steps $key]} {
+        fail "net $key feeds the scan inputs of both [[lindex [dict get $steps $key] 0] getName] and [$inst getName]"
+      }
+      dict set steps $key [list $inst $input [$out_term getNet]]
+    }
+  }
+  return $steps
+}
+
+# Return whether a chain reaches its output, and the {instance input} steps on the way
+proc trace_chain {block steps in_bterm out_bterm} {
+  set net [source_net [$in_bterm getNet]]
+  set out_net [source_net [$out_bterm getNet]]
+  set path {}
+  while {$net ne $out_net} {
+    if {![dict exists $steps [$net getName]] || [llength $path] > [dict size $steps]} {
+      return [list 0 $path]
+    }
+    lassign [dict get $steps [$net getName]] inst input output
+    lappend path [list $inst $input]
+    set net [source_net $output]
+  }
+  return [list 1 $path]
+}
+
+# Chain ports and count of each level, as the specification gives them
+set chain_targets [dict create xbar_master {scan_in scan_out 2} basanite_xbar {scan_in scan_out 16}]
+lassign [dict get $chain_targets $block] chain_in chain_out chain_count
+
+# Trace the partition's own chains in its placed database
+set partition_lengths {}
+if {[info exists partition_master]} {
+  set partition_odb [env_or PARTITION_ODB $partition_views/3_place.odb]
+  if {![file exists $partition_odb]} {
+    fail "no partition database $partition_odb to trace its chains in"
+  } else {
+    set partition_db [odb::dbDatabase_create]
+    odb::read_db $partition_db $partition_odb
+    set partition_block [[$partition_db getChip] getBlock]
+    set partition_steps [chain_steps $partition_block]
+    for {set bit 0} {[$partition_block findBTerm "$chain_in\[$bit\]"] ne "NULL"} {incr bit} {
+      lassign [trace_chain $partition_block $partition_steps [$partition_block findBTerm "$chain_in\[$bit\]"] \
+        [$partition_block findBTerm "$chain_out\[$bit\]"]] reached path
+      if {!$reached} {
+        fail "partition chain $bit does not reach its $chain_out pin in $partition_odb"
+      }
+      lappend partition_lengths [llength $path]
+    }
+    puts "check: partition chains of $partition_lengths registers in $partition_odb"
+  }
+}
+
+set steps [chain_steps $db_block]
+set lengths {}
+set chain_total 0
+set broken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_bterm [$db_block findBTerm "$chain_in\[$chain\]"]
+  set out_bterm [$db_block findBTerm "$chain_out\[$chain\]"]
+  if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
+    incr broken
+    fail "no ports $chain_in\[$chain\] and $chain_out\[$chain\]"
     continue
   }
-  dict set next_by_net [[$scan_pin getNet] getName] $inst
-}
-set lengths {}
-set chain_index 0
-if {$scan_in_port eq "none"} {
-  fail "the flow names no chain ports at this level, so its $flops scan flip-flops are not stitched"
-}
-while {$scan_in_port ne "none"} {
-  set in_net [$db_block findNet "${scan_in_port}\[$chain_index\]"]
-  set out_bterm [$db_block findBTerm "${scan_out_port}\[$chain_index\]"]
-  if {$in_net eq "NULL" || $out_bterm eq "NULL"} {
-    break
-  }
-  set out_net [[$out_bterm getNet] getName]
-  set net_name [$in_net getName]
-  set length 0
-  while {[dict exists $next_by_net $net_name] && $length <= $flops} {
-    set inst [dict get $next_by_net $net_name]
-    incr length
-    set output [$inst findITerm QN]
-    if {$output eq "NULL"} {
-      set output [$inst findITerm Q]
-    }
-    set net_name [[$output getNet] getName]
-    if {$net_name eq $out_net} {
-      break
+  lassign [trace_chain $db_block $steps $in_bterm $out_bterm] reached path
+  set registers 0
+  set kinds {}
+  foreach step $path {
+    lassign $step inst input
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master_name]} {
+      incr registers
+    } elseif {[regexp {^DLL} $master_name]} {
+      lappend kinds lockup
+      if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        incr broken
+        fail "lockup [$inst getName] of chain $chain has no clock"
+      }
+    } else {
+      lappend kinds [list [$inst getName] $input]
     }
   }
-  if {$net_name ne $out_net} {
-    fail "chain $chain_index does not reach [$out_bterm getName] ($length registers traced)"
+  if {!$reached} {
+    incr broken
+    fail "chain $chain does not reach [$out_bterm getName] ($registers registers traced)"
+    continue
   }
-  lappend lengths $length
-  incr chain_index
+  incr chain_total $registers
+
+  # A top chain holds chain j of u_master<m> as chain 2m + j, between two lockups
+  if {[info exists partition_master]} {
+    set per_partition [llength $partition_lengths]
+    if {$per_partition == 0} {
+      incr broken
+      continue
+    }
+    set partition [list u_master[expr {$chain / $per_partition}] "scan_in\[[expr {$chain % $per_partition}]\]"]
+    if {$kinds ne [list lockup $partition lockup]} {
+      incr broken
+      fail "chain $chain passes {$kinds}, not a lockup, $partition and a lockup"
+      continue
+    }
+    incr registers [lindex $partition_lengths [expr {$chain % $per_partition}]]
+  } elseif {[llength $kinds] > 0} {
+    incr broken
+    fail "chain $chain passes {$kinds}"
+    continue
+  }
+  lappend lengths $registers
 }
-set chain_total [tcl::mathop::+ 0 {*}$lengths]
-if {$chain_index == 0} {
-  if {$scan_in_port ne "none"} {
-    fail "no scan chain ports"
-  }
-} elseif {$chain_total != $flops} {
-  fail "chains hold $chain_total of $flops scan flip-flops (lengths $lengths)"
-} else {
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  if {$longest > 1.1 * $shortest} {
-    fail "chains are not balanced within 10% (lengths $lengths)"
+if {[$db_block findBTerm "$chain_in\[$chain_count\]"] ne "NULL"} {
+  incr broken
+  fail "more than $chain_count chain ports"
+}
+if {$broken == 0} {
+  if {$chain_total != $flops} {
+    fail "chains hold $chain_total of $flops scan flip-flops (lengths $lengths)"
   } else {
-    pass "$chain_index chains of $lengths registers"
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest > 1.1 * $shortest} {
+      fail "chains are not balanced within 10% (lengths $lengths)"
+    } else {
+      pass "$chain_count chains of $lengths registers"
+    }
   }
 }
 

@@ -3,8 +3,8 @@ Implementation flow
 
 Basanite-XBAR is built in two levels on ASAP7 at 1.0 GHz: the master partition
 ``xbar_master``, placed eight times, and the top ``basanite_xbar``. A small Tcl
-flow on Yosys and OpenROAD takes each level from RTL through placement, and
-make drives it.
+flow on Yosys and OpenROAD takes each level from RTL to GDS, and make drives
+it.
 
 Running the flow
 ----------------
@@ -24,11 +24,24 @@ one target a stage.
      - ``build/xbar_master/2_floorplan.odb``
    * - ``make xbar_master-place``
      - ``build/xbar_master/3_place.odb``
+   * - ``make xbar_master-cts``
+     - ``build/xbar_master/4_cts.odb``, clock tree and post-tree repair
+   * - ``make xbar_master-grt``
+     - ``build/xbar_master/5_1_grt.odb``, global routing and repair
+   * - ``make xbar_master-route``
+     - ``build/xbar_master/5_route.odb``, detailed routing
+   * - ``make xbar_master-final``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``, after fill
    * - ``make xbar_master-abstract``
-     - ``build/xbar_master/xbar_master.lef``, ``xbar_master_slow.lib`` and
-       ``xbar_master_fast.lib``
+     - ``build/xbar_master/xbar_master.lef`` and ``xbar_master_slow.lib``,
+       ``_typical.lib`` and ``_fast.lib`` of the routed partition
    * - ``make basanite_xbar-place``
-     - the top, which first builds the partition's abstract
+     - the top through placement, against the placed partition's views
+   * - ``make basanite_xbar-scan``
+     - ``build/basanite_xbar/3_scan.odb``, the top's chains stitched through
+       the partitions' chains
+   * - ``make basanite_xbar-final``
+     - the top to GDS, timed from the tree on against the routed partition
    * - ``make xbar_master-clean``
      - removes ``build/xbar_master``
 
@@ -68,8 +81,22 @@ Scripts
      - global placement, scan stitching, repair and detailed placement
    * - ``flow/lib/report.tcl``
      - timing, limits, worst paths, Vt mix and utilization of a stage
+   * - ``flow/lib/cts.tcl``
+     - clock tree, SRAM clock buffers, post-tree setup and hold repair
+   * - ``flow/lib/global_route.tcl``
+     - global routing, repair on its parasitics, incremental reroute
+   * - ``flow/lib/detail_route.tcl``
+     - detailed routing, which fails on any marker left
+   * - ``flow/lib/finish.tcl``
+     - fill, the final database, netlist, constraints and extracted SPEF
    * - ``flow/lib/abstract.tcl``
      - the LEF abstract and one timing model a corner
+   * - ``flow/BLOCK/closing.tcl``
+     - the level's clock tree, repair, routing and fill settings
+   * - ``flow/basanite_xbar/scan.tcl``
+     - the top's scan stitching with lockup latches
+   * - ``flow/basanite_xbar/cts.tcl``
+     - the top's clock trunk along the spine
    * - ``flow/BLOCK/setup.tcl``
      - the level's settings, by stage
    * - ``flow/BLOCK/floorplan.tcl``
@@ -300,14 +327,76 @@ pins is buffered and the scan paths are timed. The stage report holds
 clock gates in place. The clock is still ideal, so hold figures are only a
 guide before the clock tree.
 
+Clock tree
+----------
+
+The tree stage estimates clock wires on M5 and builds the partition's tree
+from ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with sink clusters of 24
+within 40 um. Before the tree is built, the two SRAMs' clock pins are
+disconnected, because the builder would put them on a tree of their own and
+clock them well ahead of the flip-flops. After it, each SRAM gets a ``BUFx8``
+beside its clock pin, fed from the net ahead of the nearest leaf of the
+ungated branch. Hung straight on that leaf, 69 um away, the SRAM was clocked
+60 ps after its neighbours.
+
+The builder balances the ungated registers against its own estimate of the
+gated branches, and its delay buffers put the ungated registers about 18 ps
+after the gated ones at the slow corner. The stage removes those delay buffers
+one at a time, from the root, while the ungated mean stays at least half a
+buffer's delay behind the gated mean. On the partition one buffer goes and the
+two means end 4 ps apart.
+
+The functional constraints are then read again with ``::clock_tree_built``
+set, so that port budgets count from the built tree's mean arrival, and
+``scan_en`` is freed again. ``repair_timing`` repairs setup to 15 ps and then
+hold at both corners with a 4 ps margin, the difference seen between a
+partition timed alone and timed flat at the top. The delay cells ``HB1xp67``
+to ``HB4xp67`` are allowed for hold here. A 10 ps margin put a buffer on nearly
+every scan link and stopped at 4,684 buffers. Each scan input gets a buffer at
+its port first, because hold repair adds none on a net that a port drives.
+
+Routing and finishing
+---------------------
+
+Global routing uses M2 to M6 at the partition and M2 to M7 at the top, clock
+nets from M4 up, with a 0.25 capacity adjustment on every layer. Setup and
+hold are repaired again on the global routes, and the changed nets are
+rerouted incrementally. ASAP7 states no antenna rules, so ``check_antennas``
+only confirms that. Detailed routing runs up to 64 iterations and the stage
+fails on any marker left.
+
+The final stage fills every row with ``DECAPx10`` down to ``FILLERxp5``,
+connects their supplies and writes ``6_final.odb``, ``.def``, ``.v`` (without
+taps and fill), ``.sdc`` and an OpenRCX extraction as ``6_final.spef``. The
+report of that stage reads the SPEF at both corners. The GDS is merged by
+KLayout from the DEF and the cells' GDS, with a technology file written at
+run time that names the LEFs by absolute path. The SRAM has no layout in the
+kit and stays an empty cell.
+
 Views for the top
 -----------------
 
 ``make xbar_master-abstract`` writes the partition's LEF abstract and a timing
-model for each corner, each model in a session that loads only its corner.
-Both are written from the functional constraints without their
-``set_driving_cell``, because the timing model adds a port's driving cell into
-every arc. The models carry no derate, since the top applies its own to the
-partition's arcs. The views come from the placed database, so the clock arcs
-describe an ideal clock until the clock tree stage exists. Figures that the top
-takes from them are estimates.
+model for each corner, each model in a session that loads only its corner,
+from the routed partition and its SPEF. Both are written from the functional
+constraints without their ``set_driving_cell``, because the timing model adds
+a port's driving cell into every arc. The models carry no derate, since the
+top applies its own to the partition's arcs.
+
+The top reads two sets of views. Up to its placement it reads views of the
+placed partition (``build/xbar_master/place_views``), so that it can be placed
+while the partition is routed. From its clock tree on it reads the routed
+partition's views, to which its tree is balanced.
+
+Scan at the top
+---------------
+
+``flow/basanite_xbar/scan.tcl`` runs after the top's placement. It takes the
+partitions' scan pins off the top's scan ports and builds the 16 chains of the
+specification: chain 2m + j starts with top flip-flops on the way out to
+``u_master<m>``, passes a lockup latch (``DLLx1``) into the partition's chain j,
+a second lockup latch out of it, and top flip-flops on the way back. The top's
+17,534 flip-flops are shared so that every chain has 4,629 or 4,630 registers.
+The entry latch takes the clock of the flip-flop that feeds it, the exit latch
+the partition's clock net. Setup is repaired again after stitching, since
+every flip-flop output now also drives a scan input.

@@ -23,3 +23,22 @@ name = "xbar_master"
 lef = "build/xbar_master/xbar_master.lef"
 gds = "build/xbar_master/6_final.gds"
 lib = { slow = "build/xbar_master/xbar_master_slow.lib", typical = "build/xbar_master/xbar_master_typical.lib", fast = "build/xbar_master/xbar_master_fast.lib" }
+
+# Lockup latches where each top chain enters and leaves its partition
+[[allow]]
+what = "latch"
+names = ["scan_lockup_entry*", "scan_lockup_exit*"]
+reason = "DLLx1 lockup latches, transparent while their clock is low, that the scan stage puts where each top chain enters and leaves a partition, so that skew between the top's and a partition's clock cannot break hold while shifting"
+
+# Word-aligned configuration addresses
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "configuration registers are 32-bit words, so the two low address bits of the AXI4-Lite port are not decoded"
+
+# Chains stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage rewires scan_in and scan_out from the partitions to the top's own chains after placement, and they only shift while scan_en is 1"
