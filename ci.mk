@@ -3,20 +3,25 @@
 SIGNOFF ?= signoff
 CI_THREADS ?= 4
 
-.PHONY: ci ci-parts ci-function ci-partition ci-top check-floorplan check-floorplan-fault
+.PHONY: ci ci-parts ci-coverage ci-function ci-partition ci-top check-floorplan check-floorplan-fault
 
-# Run the three parts side by side with make -j3
+# Run the four parts side by side with make -j4
 # CI takes the partition only through placement, so the top reads views written from the placed partition.
 ci:
 	$(MAKE) --no-print-directory ci-parts xbar_master_ABSTRACT_SOURCE=3_place
 	@echo "ci: all parts passed"
 
-ci-parts: ci-function ci-partition ci-top
+ci-parts: ci-function ci-partition ci-top ci-coverage
 
 # Lock, design, bench and mutants on the RTL
 ci-function:
 	$(SIGNOFF) run signoff/basanite_xbar.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out build/signoff/ci_function
+
+# Line and branch coverage of both levels on the RTL, from the RTL freeze on
+ci-coverage:
+	$(SIGNOFF) run signoff/basanite_xbar.toml --only coverage -j $(CI_THREADS) --out build/signoff/ci_coverage_basanite_xbar
+	$(SIGNOFF) run signoff/xbar_master.toml --only coverage -j $(CI_THREADS) --out build/signoff/ci_coverage_xbar_master
 
 # Partition through placement, its early sign-off, the floorplan targets and the scan and reset simulations
 ci-partition: build/xbar_master/3_place.odb

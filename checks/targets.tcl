@@ -148,6 +148,23 @@ verdict $tree_built clock_tree "no clock net over 100 sinks" \
 # one sign-off gives the port registers (5% of the period), here held for every register.
 set main_clock clk
 set main_mean ""
+
+# Read the partition's own insertion delay, which its targets run measured
+# The top's registers are balanced to the partitions' registers, so at the top
+# only the part of the tree above the partitions' clock pins counts against 300 ps.
+set insertion_allowance 0.0
+if {$block eq "basanite_xbar"} {
+  set partition_log [env_or PARTITION_LOG build/checks/targets_xbar_master.log]
+  set partition_insertion ""
+  if {[file exists $partition_log]} {
+    set channel [open $partition_log r]
+    regexp -line {insertion/clk\s.*measured\s+([-\d.]+) ps} [read $channel] -> partition_insertion
+    close $channel
+  }
+  if {$partition_insertion ne ""} {
+    set insertion_allowance $partition_insertion
+  }
+}
 if {[dict exists $latencies $main_clock]} {
   set values [dict values [dict get $latencies $main_clock]]
   set main_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -172,7 +189,8 @@ foreach clock [all_clocks] {
     }
   }
   set untreed [expr {$tree_built ? "" : ", with no clock tree"}]
-  verdict [expr {$tree_built && $mean <= 300.0}] insertion/$name "at most 300 ps, mean" \
+  set allowed [expr {300.0 + $insertion_allowance}]
+  verdict [expr {$tree_built && $mean <= $allowed}] insertion/$name [format "at most %.0f ps, mean" $allowed] \
     [format "%.1f ps over %d registers%s" $mean [llength $values] $untreed]
   verdict [expr {$tree_built && $worst_offset <= 50.0}] skew/$name "within 50 ps of $main_clock's mean" \
     [format "%.1f ps off at %s; %.1f to %.1f ps, skew %.1f ps%s" $worst_offset $worst_pin $earliest $latest \
@@ -183,13 +201,6 @@ foreach clock [all_clocks] {
 # A partition's registers see its clock pin's arrival plus the partition's own insertion delay, which its own
 # targets run measured.
 if {$block eq "basanite_xbar"} {
-  set partition_log [env_or PARTITION_LOG build/checks/targets_xbar_master.log]
-  set partition_insertion ""
-  if {[file exists $partition_log]} {
-    set channel [open $partition_log r]
-    regexp -line {insertion/clk\s.*measured\s+([-\d.]+) ps} [read $channel] -> partition_insertion
-    close $channel
-  }
   set partitions [get_cells -quiet u_master*]
   if {$partition_insertion eq "" || $main_mean eq "" || [llength $partitions] == 0} {
     verdict 0 partition_clock "within 50 ps of clk's mean" \

@@ -508,6 +508,19 @@ sits at the middle of its spine edge and is balanced to its tap. The trunk's
 buffers are placed by script beside the central hot spot, not on it, and
 moving one must not cost skew or hold margin.
 
+The partition's tree must have an insertion delay, the mean arrival at the
+registers, of at most 300 ps at the slow corner. At the top, the trunk up to
+the partitions' clock pins must take at most 300 ps, so the top's registers,
+which are balanced to the partitions' registers, may arrive up to 300 ps after
+the partition's own insertion delay. The 5% derate on each side of a
+path applies to the part of the tree that launch and capture do not share, so
+300 ps of insertion can cost up to 30 ps, as much as the setup uncertainty.
+Every register must be clocked within 50 ps of that mean, 5% of the period,
+which is the window that sign-off allows at port registers. At the top, each
+partition's clock pin is tapped earlier than the top's registers by the
+partition's own insertion delay, so that the registers on both sides of a
+partition boundary are clocked together.
+
 ``cfg_clk`` is the output of the configuration clock gate, an ``ICGx1``
 enabled by ``cfgclk_en`` and placed beside the configuration slave at the
 west end. The tree is balanced through the gate to the core registers around

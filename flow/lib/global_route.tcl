@@ -20,6 +20,11 @@ foreach flavour $repair_flavours {
 # Route globally
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+if {[info exists route_layer_adjustments]} {
+  dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair on the routed parasitics and route the changes

@@ -19,6 +19,12 @@ set hold_buffer_percent 30
 
 # Routing
 set route_layer_adjustment 0.25
+
+# Keep room on M2 and M3 for pin access
+# With 0.25 on every layer the global route put 36% on each of M2 and M3 and
+# detailed routing spent about 40 minutes a pass on their end-of-line and
+# spacing markers, while M5 and M6 stayed under 10%.
+set route_layer_adjustments {M2 0.5 M3 0.4}
 set route_setup_margin_ps 5
 set route_end_iteration 64
 

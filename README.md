@@ -75,7 +75,7 @@ the machine. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the test command, about 13 minutes: lock, design, bench and mutants on the RTL; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
+| `make -j4 ci` | the test command, about 20 minutes: lock, design, bench and mutants on the RTL; line and branch coverage of both levels; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
 | `make xbar_master-place` | partition synthesis, floorplan and placement into `build/xbar_master/` |
 | `make basanite_xbar-place` | the top through placement, after the partition's abstract (about 40 minutes on 8 threads) |
 | `make BLOCK-picture` | a small PNG of a placed level in `build/pictures/` |
