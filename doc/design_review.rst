@@ -108,8 +108,7 @@ section Verification.
        a matching read (pending mask). A read records the AW heads that hold
        an earlier matching write (write mask). Each waits until its masks
        are empty.
-     - ``alias`` (read after a waiting write, read losing arbitration),
-       Murphi grant model
+     - ``alias`` (read after a waiting write, G2), Murphi grant model
    * - R10
      - Windows that software never wrote hold random valid and permission
        bits after power-up, so a stray access could be translated with a

@@ -216,7 +216,10 @@ Allocation and release
 - A tracked read is not granted while its slave's tracker is full.
 - When a last R beat is accepted at a slave port, the tracker of that slave
   frees the oldest entry with that beat's ID, if there is one. A bank returns
-  one ID in order, so this is the entry of that read.
+  one ID in order, so this is the entry of that read. The release is
+  registered in the response network and again beside the tracker, so the entry is
+  freed at the clock edge that ends the second cycle after the beat is
+  accepted.
 
 Matching
 ^^^^^^^^
@@ -1331,7 +1334,7 @@ staggered start of the ``workload`` run keeps such waits short.
      - While a write waits for an earlier read, a matching read from a third
        master reaches its head.
      - the later read reaches the slave after the write
-   * - read losing arbitration
+   * - read losing arbitration (``g2``)
      - In the write's first cycle at its head, a matching read at its head
        loses its slave's AR arbitration to another master's read.
      - the write reaches the slave after that read's last beat
@@ -1339,7 +1342,7 @@ staggered start of the ``workload`` run keeps such waits short.
      - Nine tracked reads to one slave, and untracked reads behind them from
        other masters.
      - the ninth waits for a free entry, and untracked reads pass
-   * - no match
+   * - no match (``no_match``)
      - Reads and writes of one master through one window, and through
        windows of group 0.
      - never held

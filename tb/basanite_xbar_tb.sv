@@ -1549,7 +1549,8 @@ module basanite_xbar_tb;
     end
 
     // Counterexamples of the protocol models
-    if (chosen("g3") || chosen("g3_free") || chosen("g4") || chosen("g4_tracked") || chosen("g5") || chosen("m4"))
+    if (chosen("g3") || chosen("g3_free") || chosen("g4") || chosen("g4_tracked") || chosen("g5") || chosen("m4")
+        || chosen("g2") || chosen("no_match"))
       model_windows();
     if (chosen("g3"))
       alias_g3_write_granted();
@@ -1565,6 +1566,14 @@ module basanite_xbar_tb;
       alias_g5();
     if (chosen("m4"))
       alias_m4();
+    if (chosen("g2")) begin
+      alias_g2(0, 4'd10);
+      alias_g2(1, 4'd11);
+    end
+    if (chosen("no_match")) begin
+      alias_no_match_writes();
+      alias_no_match_reads();
+    end
   endtask
 
   // Point windows 2 and 5 (group 3) and 7 (group 0) of masters 0 to 2 at line L
@@ -1893,6 +1902,243 @@ module basanite_xbar_tb;
     note($sformatf("alias M4: R returned %0d beats of the old line and %0d of the new", old_beats, new_beats));
     expect_that(old_beats == 32 || new_beats == 32,
                 $sformatf("alias M4: R returned a mix, %0d beats old and %0d new of 32", old_beats, new_beats));
+  endtask
+
+  // Make master 1 the last AR grant of slave 0, so that master 2 wins a tie against it
+  task automatic ar_grant_to_master1();
+    push_read(1, 4'd15, address(W_PRIVATE, 24'h20_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
+    wait_idle(200);
+  endtask
+
+  // G2: a read losing arbitration in the first cycle of a matching write
+  //
+  // Cycle n: W, R and master 2's read Q of its own line on slave 0 reach their
+  // heads together, and Q wins the AR arbiter. R stays in W's pending mask,
+  // is granted in n+1, and W must wait for R's last beat. R's return is
+  // delayed by 20 cycles, or in the data form arready of slave 0 is held low
+  // from cycle n for 20 cycles while W's data could go straight in.
+  task automatic alias_g2(bit data_form, bit [ID_BITS-1:0] id);
+    string name;
+    bit [31:0] line;
+    bit [EXT_ADDR_BITS-1:0] base;
+    bit [DATA_BITS-1:0] old_line[32];
+    bit [DATA_BITS-1:0] new_line[32];
+    xbar_transaction read_q;
+    xbar_transaction read_r;
+    xbar_transaction write_w;
+    longint grant_cycle;
+    int old_beats;
+    int new_beats;
+    int changed_beats;
+
+    name = data_form ? "alias G2, data form" : "alias G2";
+    note($sformatf("%s: read losing arbitration in the write's first cycle", name));
+    ar_grant_to_master1();
+    line = model_line(24'h00_0000);
+    base = {MODEL_BASE, 24'h00_0000};
+    for (int beat = 0; beat < 32; beat++)
+      old_line[beat] = memory.read(beat_address(base, 8'd31, 3'd3, BURST_INCR, beat));
+
+    // Offer Q, R and W in one cycle
+    if (data_form)
+      arready_low_percent[0] = 100;
+    else
+      read_extra_latency[line] = 20;
+    push_read(2, id, address(W_PRIVATE, 24'h20_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
+    push_read(1, id, address(W_MODEL_READ, 24'h00_0000), 8'd31, 3'd3, BURST_INCR, 3'd0, 0);
+    push_write(0, id, address(W_MODEL_WRITE, 24'h00_0000), 8'd31, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+
+    // Release arready 20 cycles after cycle n
+    await_transaction(1, 0, id, address(W_MODEL_READ, 24'h00_0000), read_r);
+    if (data_form) begin
+      if (read_r != null)
+        wait_until_cycle(read_r.accept_cycle + 3 + 20);
+      arready_low_percent[0] = 0;
+    end
+    wait_idle(400);
+    read_extra_latency.delete(line);
+
+    read_q = board.find(2, 0, id, address(W_PRIVATE, 24'h20_0000));
+    write_w = board.find(0, 1, id, address(W_MODEL_WRITE, 24'h00_0000));
+    if (read_q == null || read_r == null || write_w == null) begin
+      fail($sformatf("%s: a request was never accepted", name));
+      return;
+    end
+    note($sformatf("%s: Q and R at slave 0 in cycles %0d and %0d, R's last beat in %0d, W at slave 0 in %0d", name,
+                   read_q.issue_cycle, read_r.issue_cycle, read_r.slave_done_cycle, write_w.issue_cycle));
+
+    // Check that Q, R and W reach their heads together and Q goes first
+    if (data_form)
+      expect_that(read_q.accept_cycle == write_w.accept_cycle && read_r.accept_cycle == write_w.accept_cycle
+                  && read_q.issue_cycle == write_w.accept_cycle + 6 && read_r.issue_cycle >= write_w.accept_cycle + 23,
+                  $sformatf("%s: scenario not reproduced, R's AR did not wait behind Q while arready was low", name));
+    else
+      expect_that(read_q.accept_cycle == write_w.accept_cycle && read_r.accept_cycle == write_w.accept_cycle
+                  && read_q.issue_cycle == write_w.accept_cycle + 6 && read_r.issue_cycle == write_w.accept_cycle + 7,
+                  $sformatf("%s: scenario not reproduced, R did not lose exactly one cycle to Q", name));
+
+    // Check that W's AW reaches slave 0 only after R's last beat, and is then granted
+    if (write_w.issue_cycle < 0 || read_r.slave_done_cycle < 0) begin
+      fail($sformatf("%s: W or R never completed at slave 0", name));
+      return;
+    end
+    grant_cycle = write_w.issue_cycle - GRANT_TO_VALID;
+    expect_that(grant_cycle > read_r.slave_done_cycle,
+                $sformatf("%s: W's AW at slave 0 in cycle %0d, granted by %0d, while R was out until %0d", name,
+                          write_w.issue_cycle, grant_cycle, read_r.slave_done_cycle));
+    expect_that(grant_cycle <= read_r.slave_done_cycle + FREE_TO_GRANT,
+                $sformatf("%s: W granted in cycle %0d, expected by %0d", name, grant_cycle,
+                          read_r.slave_done_cycle + FREE_TO_GRANT));
+
+    // Check that R returns the old line, whole
+    old_beats = 0;
+    new_beats = 0;
+    changed_beats = 0;
+    for (int beat = 0; beat < 32; beat++) begin
+      new_line[beat] = old_line[beat];
+      if (beat < write_w.wdata.size())
+        for (int lane = 0; lane < STRB_BITS; lane++)
+          if (write_w.wstrb[beat][lane])
+            new_line[beat][lane*8 +: 8] = write_w.wdata[beat][lane*8 +: 8];
+      changed_beats += new_line[beat] != old_line[beat];
+      if (beat < read_r.rdata.size()) begin
+        old_beats += read_r.rdata[beat] == old_line[beat];
+        new_beats += read_r.rdata[beat] == new_line[beat] && new_line[beat] != old_line[beat];
+      end
+    end
+    note($sformatf("%s: R returned %0d beats of the old line, %0d of W's", name, old_beats, new_beats));
+    expect_that(changed_beats == 32, $sformatf("%s: scenario not reproduced, W changes only %0d beats", name,
+                                               changed_beats));
+    expect_that(old_beats == 32,
+                $sformatf("%s: R returned %0d beats of the old line and %0d of W's, expected the old line", name,
+                          old_beats, new_beats));
+  endtask
+
+  // No match: a master's own window, and group 0, never hold a write
+  //
+  // Master 0 reads L through window 2 and master 1 through window 7, both
+  // held in the bank. Master 0's write through window 2 and master 2's
+  // through window 7 must each be granted in their first cycle at the head.
+  task automatic alias_no_match_writes();
+    string name;
+    bit [31:0] line;
+    xbar_transaction read_own;
+    xbar_transaction read_untracked;
+    xbar_transaction write_own;
+    xbar_transaction write_untracked;
+
+    name = "alias no match, writes";
+    note($sformatf("%s: writes through the reader's own window and through group 0, with reads of L out", name));
+    line = model_line(24'h00_0000);
+    read_hold[line] = 1;
+    push_read(0, 4'd12, address(W_MODEL_WRITE, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+    push_read(1, 4'd12, address(W_MODEL_UNTRACKED, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+    wait_cycles(12);
+
+    // Offer the writes two cycles apart, so that neither waits for the AW arbiter
+    push_write(0, 4'd12, address(W_MODEL_WRITE, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_cycles(2);
+    push_write(2, 4'd12, address(W_MODEL_UNTRACKED, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_cycles(20);
+
+    read_own = board.find(0, 0, 4'd12, address(W_MODEL_WRITE, 24'h00_0000));
+    read_untracked = board.find(1, 0, 4'd12, address(W_MODEL_UNTRACKED, 24'h00_0000));
+    write_own = board.find(0, 1, 4'd12, address(W_MODEL_WRITE, 24'h00_0000));
+    write_untracked = board.find(2, 1, 4'd12, address(W_MODEL_UNTRACKED, 24'h00_0000));
+    read_hold.delete(line);
+    wait_idle(300);
+    if (read_own == null || read_untracked == null || write_own == null || write_untracked == null) begin
+      fail($sformatf("%s: a request was never accepted", name));
+      return;
+    end
+    note($sformatf("%s: reads' last beats in cycles %0d and %0d, writes at slave 0 in %0d and %0d", name,
+                   read_own.slave_done_cycle, read_untracked.slave_done_cycle, write_own.issue_cycle,
+                   write_untracked.issue_cycle));
+
+    // Check that both reads were out at slave 0 before the writes arrived
+    expect_that(read_own.issue_cycle >= 0 && read_untracked.issue_cycle >= 0
+                && read_own.issue_cycle < write_own.accept_cycle && read_untracked.issue_cycle < write_own.accept_cycle,
+                $sformatf("%s: scenario not reproduced, the reads were not out before the writes", name));
+
+    // Check that each write is granted in its first cycle, with the reads still out
+    expect_that(write_own.issue_cycle == write_own.accept_cycle + 6,
+                $sformatf("%s: master 0's write through its read's window reached slave 0 in cycle %0d, expected %0d",
+                          name, write_own.issue_cycle, write_own.accept_cycle + 6));
+    expect_that(write_untracked.issue_cycle == write_untracked.accept_cycle + 6,
+                $sformatf("%s: master 2's write through window 7 reached slave 0 in cycle %0d, expected %0d", name,
+                          write_untracked.issue_cycle, write_untracked.accept_cycle + 6));
+    expect_that(write_untracked.issue_cycle < read_own.slave_done_cycle
+                && write_untracked.issue_cycle < read_untracked.slave_done_cycle,
+                $sformatf("%s: the writes were held until the reads of L returned", name));
+  endtask
+
+  // No match: a waiting write never holds a read of its own master and window, or of group 0
+  //
+  // Master 1's read of L through window 5 is held in the bank, so master 0's
+  // write through window 2 waits at its head. Master 0's read through window 2
+  // and master 2's through window 7 then reach their heads and must be granted
+  // in their first cycle, while the write still waits.
+  task automatic alias_no_match_reads();
+    string name;
+    bit [31:0] line;
+    xbar_transaction read_held;
+    xbar_transaction write_w;
+    xbar_transaction read_own;
+    xbar_transaction read_untracked;
+    longint grant_cycle;
+
+    name = "alias no match, reads";
+    note($sformatf("%s: reads through the waiting write's own window and through group 0", name));
+    line = model_line(24'h00_0000);
+    read_hold[line] = 1;
+    push_read(1, 4'd13, address(W_MODEL_READ, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+    await_transaction(1, 0, 4'd13, address(W_MODEL_READ, 24'h00_0000), read_held);
+    wait_cycles(8);
+    push_write(0, 4'd13, address(W_MODEL_WRITE, 24'h00_0000), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_cycles(8);
+
+    // Offer the reads two cycles apart, so that neither waits for the AR arbiter
+    push_read(0, 4'd13, address(W_MODEL_WRITE, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+    wait_cycles(2);
+    push_read(2, 4'd13, address(W_MODEL_UNTRACKED, 24'h00_0000), 8'd3, 3'd3, BURST_INCR, 3'd0, 0);
+    wait_cycles(20);
+
+    write_w = board.find(0, 1, 4'd13, address(W_MODEL_WRITE, 24'h00_0000));
+    read_own = board.find(0, 0, 4'd13, address(W_MODEL_WRITE, 24'h00_0000));
+    read_untracked = board.find(2, 0, 4'd13, address(W_MODEL_UNTRACKED, 24'h00_0000));
+    if (read_held == null || write_w == null || read_own == null || read_untracked == null) begin
+      read_hold.delete(line);
+      wait_idle(300);
+      fail($sformatf("%s: a request was never accepted", name));
+      return;
+    end
+
+    // Check that the write still waits for the held read
+    expect_that(write_w.issue_cycle < 0,
+                $sformatf("%s: scenario not reproduced, the write did not wait for master 1's read", name));
+    read_hold.delete(line);
+    wait_idle(300);
+    note($sformatf("%s: reads at slave 0 in cycles %0d and %0d, held read's last beat in %0d, write at slave 0 in %0d",
+                   name, read_own.issue_cycle, read_untracked.issue_cycle, read_held.slave_done_cycle,
+                   write_w.issue_cycle));
+
+    // Check that each read is granted in its first cycle, ahead of the waiting write
+    expect_that(read_own.issue_cycle == read_own.accept_cycle + 6,
+                $sformatf("%s: master 0's read through its write's window reached slave 0 in cycle %0d, expected %0d",
+                          name, read_own.issue_cycle, read_own.accept_cycle + 6));
+    expect_that(read_untracked.issue_cycle == read_untracked.accept_cycle + 6,
+                $sformatf("%s: master 2's read through window 7 reached slave 0 in cycle %0d, expected %0d", name,
+                          read_untracked.issue_cycle, read_untracked.accept_cycle + 6));
+
+    // Check that the write waits for the held read only
+    if (write_w.issue_cycle < 0 || read_held.slave_done_cycle < 0) begin
+      fail($sformatf("%s: the write or the held read never completed at slave 0", name));
+      return;
+    end
+    grant_cycle = write_w.issue_cycle - GRANT_TO_VALID;
+    expect_that(grant_cycle > read_held.slave_done_cycle && grant_cycle <= read_held.slave_done_cycle + FREE_TO_GRANT,
+                $sformatf("%s: write granted in cycle %0d, expected after %0d and by %0d", name, grant_cycle,
+                          read_held.slave_done_cycle, read_held.slave_done_cycle + FREE_TO_GRANT));
   endtask
 
   // Local errors, their order, and the register map
