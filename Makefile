@@ -221,3 +221,29 @@ $(foreach block,$(BLOCKS),$(block)-picture): %-picture: build/%/3_place.odb
 basanite_xbar-bumps-check: build/basanite_xbar/bumps.toml
 	@cmp -s $< signoff/basanite_xbar.bumps.toml || { echo "signoff/basanite_xbar.bumps.toml differs from $<"; exit 1; }
 	@echo "bump map matches the floorplan"
+
+# Sign-off of both levels, from the sources to GDS, with the project's own checks
+# Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT ?= build/signoff
+.PHONY: signoff $(foreach block,$(BLOCKS),signoff-run-$(block))
+
+signoff:
+	@status=0; \
+	for block in $(BLOCKS); do $(MAKE) --no-print-directory signoff-run-$$block || status=1; done; \
+	for block in $(BLOCKS); do \
+	  $(MAKE) --no-print-directory check-scan BLOCK=$$block || status=1; \
+	  $(MAKE) --no-print-directory check-reset BLOCK=$$block || status=1; \
+	done; \
+	$(MAKE) -k --no-print-directory signoff-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed, see above"; fi; \
+	exit $$status
+
+# One level's whole sign-off run, kept in its own folder
+$(foreach block,$(BLOCKS),signoff-run-$(block)): signoff-run-%: build/%/6_final.odb build/%/6_final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff run signoff/$*.toml -> $(SIGNOFF_OUT)/$*"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|SKIP|PENDING|SIGNOFF)' $(SIGNOFF_OUT)/$*.log || true
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$*.log
