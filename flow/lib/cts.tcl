@@ -63,7 +63,11 @@ proc clock_branch_gate {net} {
     if {[string match ICG* $master]} {
       return $inst
     }
-    set net [[$inst findITerm A] getNet]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
   return ""
 }
@@ -95,37 +99,40 @@ proc branch_arrivals {corner} {
 # branches, and the free registers came out about 35 ps later than the gated
 # ones. A delay buffer goes while the free branch stays at least half a
 # buffer's delay behind, so the two means end within that half.
-set delay_buffers {}
-foreach inst [$db_block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {[clock_branch_gate $net] ne ""} {
-    continue
-  }
-  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match delaybuf_* [$driver getName]]} {
-      lappend delay_buffers [$driver getName]
+if {![file exists flow/$block/cts.tcl]} {
+  set delay_buffers {}
+  foreach inst [$db_block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
     }
-    set net [[$driver findITerm A] getNet]
-  }
-  break
-}
-lassign [branch_arrivals slow] free gated
-set step 15.0
-puts [format "Free registers at %.1f ps, gated at %.1f ps" $free $gated]
-foreach name $delay_buffers {
-  if {$free - $gated < 0.5 * $step} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[clock_branch_gate $net] ne ""} {
+      continue
+    }
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match delaybuf_* [$driver getName]]} {
+        lappend delay_buffers [$driver getName]
+      }
+      set input [$driver findITerm A]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
     break
   }
-  set before $free
-  remove_buffers $name
-  estimate_parasitics -placement
   lassign [branch_arrivals slow] free gated
-  set step [expr {$before - $free}]
-  puts [format "Removed %s: free registers at %.1f ps, gated at %.1f ps" $name $free $gated]
+  set step 15.0
+  puts [format "Free registers at %.1f ps, gated at %.1f ps" $free $gated]
+  foreach name $delay_buffers {
+    if {$free - $gated < 0.5 * $step} {
+      break
+    }
+    set before $free
+    remove_buffers $name
+    estimate_parasitics -placement
+    lassign [branch_arrivals slow] free gated
+    set step [expr {$before - $free}]
+    puts [format "Removed %s: free registers at %.1f ps, gated at %.1f ps" $name $free $gated]
+  }
 }
 
 # Hang each SRAM on a buffer of its own beside its clock pin

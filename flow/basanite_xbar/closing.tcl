@@ -1,0 +1,50 @@
+# Top-level closing settings
+
+# Clock tree below the trunk's taps, in the first mapping flavour
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter_um 40
+
+# Clock trunk along the spine
+# The trunk reaches the partitions' clock pins and is mostly M5 wire, so its
+# cells are SLVT and its repeaters stand about as far apart as the wire's
+# delay per micron is lowest for a BUFx16f (near 100 um).
+set multiplexer_cell AO22x2_ASAP7_75t_SL
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set partition_driver_cell BUFx16f_ASAP7_75t_SL
+set trunk_segment_um 100
+set tap_cell BUFx16f_ASAP7_75t_L
+set trunk_delay_cell BUFx2_ASAP7_75t_L
+set trunk_balance_tolerance_ps 5
+
+# Latest a clock gate's registers may come after the gated registers' mean in their column
+set gate_skew_allowance_ps 40
+
+# The central hot spot: bins of 20 um, joined to the spine's centre, whose cells
+# cover this share or more. The trunk's buffers are kept out of it.
+set hot_spot_bin_um 20
+set hot_spot_density 0.55
+
+# Mean clock arrival at the partition's registers from its clk pin, by corner
+# Measured on the partition's tree with placement parasitics. The partition
+# pins are tapped earlier than the top's registers by this much, so that
+# registers on both sides of a partition's edge are clocked together.
+set partition_clock_insertion_ps {slow 273 fast 150}
+
+# Longest the trunk may take to the partitions' clock pins at the slow corner
+set trunk_limit_ps 300
+
+# Repair after the tree
+set cts_setup_margin_ps 10
+set hold_margin_ps 10
+set hold_buffer_percent 20
+
+# Routing
+set route_layer_adjustment 0.25
+set route_setup_margin_ps 5
+set route_end_iteration 64
+
+# Fill, from the widest
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
