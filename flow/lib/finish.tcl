@@ -6,9 +6,13 @@ load_stage $build_dir/5_route.odb
 set db_block [ord::get_db_block]
 
 # Fill every row and join the new cells to the supplies
+# The placer fills beside each cell only with fillers of its own implant, so
+# every Vt flavour in the design brings its own fill cells.
 set fill_masters {}
-foreach cell $fill_cells {
-  lappend fill_masters ${cell}_ASAP7_75t_[lindex $map_flavours 0]
+foreach flavour $flavours {
+  foreach cell $fill_cells {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fill_masters
 global_connect
