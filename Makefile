@@ -208,13 +208,16 @@ include checks/checks.mk
 include checks/targets.mk
 
 # Placement pictures, drawn from the placed database
+# Fill and tap cells are drawn grey; PICTURE_STAGE=6_final draws the finished layout
 PICTURE_WIDTH ?= 700
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME = $(subst 3_place,place,$(subst 6_final,final,$(PICTURE_STAGE)))
 .PHONY: $(foreach block,$(BLOCKS),$(block)-picture)
-$(foreach block,$(BLOCKS),$(block)-picture): %-picture: build/%/3_place.odb
+$(foreach block,$(BLOCKS),$(block)-picture): %-picture: build/%/$(PICTURE_STAGE).odb
 	@mkdir -p build/pictures
-	PICTURE_ODB=$< PICTURE_DUMP=build/pictures/$*_place.txt $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
+	PICTURE_ODB=$< PICTURE_DUMP=build/pictures/$*_$(PICTURE_NAME).txt $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
 	  > build/pictures/$*_picture.log 2>&1
-	$(PYTHON) flow/lib/draw_placement.py build/pictures/$*_place.txt build/pictures/$*_place.png $(PICTURE_WIDTH)
+	$(PYTHON) flow/lib/draw_placement.py build/pictures/$*_$(PICTURE_NAME).txt build/pictures/$*_$(PICTURE_NAME).png $(PICTURE_WIDTH)
 
 # Hold the committed bump map to the one the floorplan gives
 .PHONY: basanite_xbar-bumps-check

@@ -359,14 +359,19 @@ Routing and finishing
 ---------------------
 
 Global routing uses M2 to M6 at the partition and M2 to M7 at the top, clock
-nets from M4 up, with a 0.25 capacity adjustment on every layer. Setup and
+nets from M4 up, with a 0.25 capacity adjustment on every layer. The
+partition reserves 50% of M2 and 40% of M3 instead, to leave room for pin
+access. With 0.25 there the first detailed routing pass took 42 minutes and
+left 11,534 markers, most of them end-of-line keep-outs on M2 and spacing on
+M3. Setup and
 hold are repaired again on the global routes, and the changed nets are
 rerouted incrementally. ASAP7 states no antenna rules, so ``check_antennas``
 only confirms that. Detailed routing runs up to 64 iterations and the stage
 fails on any marker left.
 
-The final stage fills every row with ``DECAPx10`` down to ``FILLERxp5``,
-connects their supplies and writes ``6_final.odb``, ``.def``, ``.v`` (without
+The final stage fills every row with ``DECAPx10`` down to ``FILLERxp5`` in
+each Vt flavour, because the placer puts only fillers of a cell's own
+implant beside it. It then connects their supplies and writes ``6_final.odb``, ``.def``, ``.v`` (without
 taps and fill), ``.sdc`` and an OpenRCX extraction as ``6_final.spef``. The
 report of that stage reads the SPEF at both corners. The GDS is merged by
 KLayout from the DEF and the cells' GDS, with a technology file written at

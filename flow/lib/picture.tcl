@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match TAPCELL* $name]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     set kind tap
   } elseif {[string match SDF* $name] || [string match ICG* $name]} {
     set kind flop
