@@ -4,8 +4,8 @@ Runs
 Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty in ``func``; hold is
 at the fast corner. Before the clock tree the clock is ideal, so hold figures
-there are only a guide. Overflow and DRC counts need global and detailed
-routing, which no run has reached yet.
+there are only a guide. Overflow needs global routing and DRC counts need
+detailed routing; the DRC column counts the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +80,53 @@ routing, which no run has reached yet.
      - not routed
      - not routed
      - about 15,130
+   * - ``top_scan``
+     - ``basanite_xbar``
+     - ``9ef5239``
+     - scan stitching
+     - -18.5
+     - -188
+     - -9.4 (ideal clock)
+     - not routed
+     - not routed
+     - about 15,190
+   * - ``partition_route``
+     - ``xbar_master``
+     - ``9ef5239``
+     - clock tree
+     - -0.8
+     - -0.8
+     - +3.9
+     - not routed
+     - not routed
+     - 4,445
+   * - ``partition_route``
+     - ``xbar_master``
+     - ``9ef5239``
+     - global route
+     - +5.4
+     - 0
+     - +4.0
+     - 0
+     - not routed
+     - 4,461
+   * - ``partition_route``
+     - ``xbar_master``
+     - ``28f9ac8``
+     - GDS, extracted
+     - +30.7
+     - 0
+     - -9.6
+     - 0
+     - 0 markers
+     - 4,461 before fill
+   * - ``top_cts``, two trials
+     - ``basanite_xbar``
+     - ``9ef5239``
+     - clock tree, stopped in setup repair
+     - -260.6 before repair
+     - -247,833
+     - not reached
+     - not routed
+     - not routed
+     - not reported

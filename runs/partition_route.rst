@@ -212,3 +212,67 @@ detailed routing then treated every net as new and reported 268,897 markers
 after 30% of its first pass, so it was stopped and is not part of the flow.
 The next attempt must route only the touched nets, or move the SRAM clock
 buffers so that the SRAM is clocked with its neighbours.
+
+Whole sign-off
+--------------
+
+Run: ``signoff run signoff/xbar_master.toml --record -j 8`` on this layout,
+in both modes, 38 minutes. It ends in ``SIGNOFF FAIL``. Apart from the
+pending rows that the run found stale (they have been removed), three
+checks fail on the design itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - hold at FF -9.6 ps in ``func`` and ``shift``, 9 of 14,374 endpoints,
+       the write table's SRAM data pins as above; setup +30.7 ps at SS
+   * - electrical
+     - 8 ports meet logic with no buffer between (``mst_bready``,
+       ``mst_rready``, ``scan_out[0]``, ``scan_out[1]``, ``xb_ar_credit`` and 3
+       more); slew and capacitance pass at every corner
+   * - gatesim
+     - every run fails from seed 2 and from all ones, on the synthesized and
+       the final netlist, and passes from the other two random starts
+
+The gate-level runs stop at the first clock edge on an assertion of the
+top's RTL, which stays RTL in these runs::
+
+   [1000] %Error: xbar_slave_credit.sv:45: Assertion failed in
+     basanite_xbar_tb.dut.u_request_network.u_write_crossbar.g_slave[0].u_credit
+
+The top registers ``rst_n`` once before its logic sees it. When that
+register starts at 1, the credit counter's range assertion judges a random
+count before the reset has acted. The assertions of the RTL must wait for a
+first reset, and the fix is an RTL change, so the RTL is not frozen yet.
+
+Everything else passes: equivalence, structure, crossings, placement,
+macros, the power grid, routing (0 opens, 0 shorts, 0 rule violations),
+LVS (0 opens, 0 shorts), DRC (no class of marker beyond a stock block's, on
+36 of 112 windows), clocks (port skew 23.4 ps of 50 at SS, clock slew 36 ps
+of 60), parasitics, corners, power (11.37 mW at TT on the workload run, 100%
+of pins annotated) and static IR drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - VDD
+     - 0.182% (1.28 mV)
+     - 0.8%
+     - the read table's SRAM
+   * - VSS
+     - 0.194% (1.35 mV)
+     - 0.8%
+     - the read table's SRAM
+
+The IR figures are fed from the partition's 15 M7 supply pins as ideal
+sources, and the SRAM's power is the estimate that the specification gives,
+so they are estimates. The mutant check passes, with seven survivors that are
+listed in ``tb/pending``. The run wrote its 18 main figures to
+``runs/signoff.csv``.

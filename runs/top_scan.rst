@@ -1,0 +1,48 @@
+Top scan stitching
+==================
+
+Run: ``make THREADS=6 basanite_xbar-scan`` at commit ``9ef5239``, on the
+top's placed database and the partition's placed database, whose two chains
+of 3,534 and 3,533 flip-flops the top joins. The stage took 703 s.
+
+The top's 17,534 scan flip-flops are cut into 16 chains, one for each
+partition chain. Each top chain runs through about 548 top flip-flops near
+its partition, through the partition's chain, and through about 548 more
+before its ``scan_out`` port, so every chain holds 4,629 or 4,630
+flip-flops. A ``DLLx1`` lockup latch stands where a chain enters and where it
+leaves a partition, 32 in all, so that the skew between the top's tree and a
+partition's tree cannot break hold while shifting. The stage removes the 76
+port buffers that placement had put on the ports that the chains now drive.
+
+::
+
+   Partition chains in build/xbar_master/3_place.odb: 3534 3533
+   Top scan flip-flops: 17534, partitions: 8, chains: 16
+   Chains stitched, 32 lockup latches added, 76 port buffers removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - After stitching
+   * - Setup WNS, TNS at SS (ps)
+     - -23.4, -482
+     - -18.5, -188
+   * - Hold WNS at FF, ideal clock (ps)
+     - -9.4
+     - -9.4
+   * - Cells, taps aside
+     - 102,809
+     - 103,064
+   * - SLVT share
+     - 6.2%
+     - 6.8%
+   * - Chain lengths
+     - n/a
+     - 4,629 to 4,630 (balanced within 0.03%)
+
+The chains start and end 47 to 59 um from the west edge's scan pins, since
+the first and last top flip-flops of each chain are chosen near its
+partition. The floorplan check passes all 21 items on this database. The
+scan shift simulation was not run on the top's netlist.
