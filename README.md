@@ -13,31 +13,41 @@ which holds the crossbar spine, the slave ports and the configuration logic.
 
 ![The top after placement: eight partitions in two rows, the spine's logic between them](runs/pictures/basanite_xbar_place.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their designed floorplans, and both meet setup at placement (the
-top with a second repair pass). Clock trees, routing, GDS, the hand-off views and
-the whole sign-off run are still open. The bench figures come from CI at
-commit `933683f`, the placement figures from commits `3006127` and `cb1f67c`;
-each row names its run.
+**Status: not signed off.** The partition `xbar_master` is routed to GDS
+and has had its first whole sign-off run, which fails only on hold at one
+SRAM's data pins (-9.6 ps at FF), eight unbuffered ports, and gate-level runs
+that stop on an RTL assertion before reset has acted. The top is placed and
+its 16 scan chains are stitched through the partitions; its clock trunk has
+had two trials that were stopped in setup repair, and it is not routed. The
+RTL is not frozen, because the gate-level finding needs an RTL change to the
+assertions. Bench figures come from the partition's whole sign-off run at
+commit `28f9ac8`, which runs the top's bench with the partition in it; each
+other row names its run and commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slave read / write beats per cycle, power virus | at least 4.0 each | 4.000 / 4.000 | bench `workload` |
-| One master's read / write beats per cycle, slave latency 24 | at least 1.0 each | 1.000 / 1.000 | bench `master_throughput` |
-| Request latency, master handshake to slave VALID | at most 6 cycles | 6 | bench `latency` |
-| Single-ID stream of 256-byte bursts | no bound (ordering limit) | 0.473 beats a cycle | bench `single_id` |
-| Partition setup WNS after placement, SS, 5% OCV, func | no worse than -50 ps | +25.2 ps | `runs/partition_place.rst` |
-| Top setup WNS after placement, SS, 5% OCV, func | no worse than -50 ps | -23.4 ps (commit `cb1f67c`; -70.9 ps at `3006127`) | `runs/top_place.rst` |
-| Partition cells | about 22,000 | 20,030 (QUEUE_DEPTH 24) | `runs/queue_depth.rst` |
+| Slave read / write beats per cycle, power virus | at least 4.0 each | 4.000 / 4.000 | bench `workload`, `28f9ac8` |
+| One master's read / write beats per cycle, slave latency 24 | at least 1.0 each | 1.000 / 1.000 | bench `master_throughput`, `28f9ac8` |
+| Request latency, master handshake to slave VALID | at most 6 cycles | 6 | bench `latency`, `28f9ac8` |
+| Single-ID stream of 256-byte bursts | no bound (ordering limit) | 0.473 beats a cycle | bench `single_id`, `28f9ac8` |
+| Partition setup WNS, SS, 5% OCV, extracted, func | 0 or better | +30.7 ps | `runs/partition_route.rst`, `28f9ac8` |
+| Partition hold WNS, FF, extracted, func and shift | 0 or better | -9.6 ps, 9 endpoints (open) | `runs/partition_route.rst`, `28f9ac8` |
+| Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `28f9ac8` |
+| Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `28f9ac8` |
+| Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 247.6 ps; within 23.4 ps | `checks/targets.tcl`, `28f9ac8` |
+| Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -18.5 ps | `runs/top_scan.rst`, `9ef5239` |
+| Top clock trunk to the partition pins, SS | at most 300 ps | 430 to 446 ps in a stopped trial (open) | `runs/top_cts.rst`, `9ef5239` |
+| Partition cells | about 22,000 | 20,030 synthesized (QUEUE_DEPTH 24), 25,254 routed | `runs/queue_depth.rst`, `runs/partition_route.rst` |
 | Top cells, its own | about 20,000 (limit 40,000, synthesis at most 60,000) | 84,696 (over) | `runs/top_place.rst` |
-| SLVT share | at most 28% | 0.2% partition, 6.2% top | placement runs |
-| Partition utilization | 53% | 46.7% at placement | `runs/partition_place.rst` |
-| Outline | about 2:1 | 576.288 x 288.360 um (2.00) | `runs/top_place.rst` |
+| SLVT share | at most 28% | 0.8% partition routed, 6.8% top placed | `runs/partition_route.rst`, `runs/top_scan.rst` |
+| Partition utilization | 53% | 53.0% at global route, before fill | `runs/partition_route.rst` |
+| Partition outline | from 53% utilization | 130.032 x 78.840 um | `runs/partition_place.rst` |
+| Die outline | about 2:1 | 576.288 x 288.360 um (2.00) | `runs/top_place.rst` |
 | Channels between partitions | at most 12 um | 11.66 um | `runs/top_place.rst` |
-| Static IR drop at virus power | 0.8% partition, 1.6% top | not measured | open |
-| Timing in every mode after routing, DRC, LVS | sign-off pass | not run | open |
+| Scan chains, balanced within 10% | partition 2, top 16 | 3,534 / 3,533; 4,629 to 4,630 | `runs/partition_place.rst`, `runs/top_scan.rst` |
+| Top timing, IR drop, DRC and LVS | sign-off pass | not routed (open) | open |
 
 ## What is closed and what is open
 
@@ -45,26 +55,33 @@ Closed:
 - the specification, the interface guide, the integration notes and the
   review table, whose every row names the run or model that covers it
 - the Murphi models of the ordering and alias protocol (`make model`)
-- the RTL of both levels, with `QUEUE_DEPTH` at 24
-- the self-checking testbench and its reference model: 12 runs pass and
-  sign-off's mutants catch 29 of 30 and 20 of 20 (CI at commit `933683f`);
-  lines 100% and branches 99.4% covered in a coverage run at commit `bf381b9`,
-  before the tests that were added for the mutant survivors (coverage is not
-  yet in CI)
-- the constraints of both levels in `func` and `shift`, and the early
-  sign-off of both levels (sdc, constrained, exceptions and taps pass)
-- the partition through placement at +25.2 ps, with two stitched chains,
-  and the floorplan check on it
+- the self-checking testbench and its reference model, with the directed
+  alias cases of every model counterexample; lines 100% and branches 99.4%
+  covered at the top, 100% and 100% in the partition, and coverage of both
+  levels runs in CI
+- the constraints of both levels in `func` and `shift`
+- the partition to GDS, with its LEF abstract and timing views (one session
+  a corner), its scan shift and four-state reset simulations on the final
+  netlist, and the targets that sign-off does not measure
+- the top through placement and scan stitching, with 32 lockup latches, and
+  its bump map for sign-off's IR analysis (`signoff/basanite_xbar.bumps.toml`,
+  written by `flow/basanite_xbar/bumps.tcl`)
 
-Open (listed with their figures in `signoff/pending` and `runs/`):
-- margin in the top's grant cone (27 to 29 levels), which meets setup at
-  placement only after a second repair pass with 6.2% SLVT
-- the top's cell count, 84,696 against the specification's limit
-- the top's scan chains and lockup latches
-- clock trees, routing, GDS, hand-off views, power and IR drop, and the whole
-  sign-off run of both levels
-- one mutant survivor (a port-slice hold value that only changes while the
-  slice is empty), which the sign-off proof does not settle in its time
+Open (listed with their figures in `signoff/pending`, `tb/pending` and
+`runs/`):
+- partition hold at the write table's SRAM data pins (-9.6 ps at FF), whose
+  routed clock buffer clocks it 36 ps after the flip-flops that feed it
+- eight partition ports with no buffer between them and the logic
+- gate-level runs that fail from two of four starts, because an RTL
+  assertion judges state before the registered reset has acted; the RTL
+  freeze waits for that fix
+- the partition's detailed routing time (2 h 55 min), caused by placement
+  packed into dense blocks
+- seven mutants that survive the partition's whole run (`tb/pending`)
+- the top's clock trunk (430 to 446 ps to the partition pins, against 300 ps),
+  its routing, GDS and whole sign-off, flat timing, and the IR maps
+- the top's cell count, 84,696 against the specification's limit, and the
+  margin in its grant cone (27 to 29 levels)
 
 ## Using the repository
 
@@ -76,9 +93,14 @@ the machine. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make -j4 ci` | the test command, about 20 minutes: lock, design, bench and mutants on the RTL; line and branch coverage of both levels; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
-| `make xbar_master-place` | partition synthesis, floorplan and placement into `build/xbar_master/` |
-| `make basanite_xbar-place` | the top through placement, after the partition's abstract (about 40 minutes on 8 threads) |
-| `make BLOCK-picture` | a small PNG of a placed level in `build/pictures/` |
+| `make xbar_master-place` | partition synthesis, floorplan and placement into `build/xbar_master/` (about ten minutes) |
+| `make THREADS=8 xbar_master-final` | the partition through clock tree, global and detailed routing, fill and GDS (about 3 hours 15 minutes, most of it detailed routing) |
+| `make xbar_master-abstract` | the partition's LEF and slow, typical and fast Liberty views |
+| `make basanite_xbar-scan` | the top through placement and scan stitching (about 80 minutes on 6 threads) |
+| `make signoff` | both levels to GDS, their whole sign-off runs and the project's own checks; it fails until both levels pass |
+| `make check-scan BLOCK=...`, `make check-reset BLOCK=...` | the scan shift and four-state reset simulations of a level's final netlist |
+| `make check-targets`, `make check-flat-timing`, `make check-ir-maps` | the targets that sign-off does not measure, flat timing and the IR maps, on both levels' final databases and sign-off runs |
+| `make BLOCK-picture` | a small PNG of a level in `build/pictures/` (`PICTURE_STAGE=6_final` for the finished layout) |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 | `signoff run signoff/NAME.toml` | the whole sign-off of one level |
 
