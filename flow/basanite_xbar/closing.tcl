@@ -28,10 +28,10 @@ set hot_spot_bin_um 20
 set hot_spot_density 0.55
 
 # Mean clock arrival at the partition's registers from its clk pin, by corner
-# Measured on the partition's tree with placement parasitics. The partition
+# Measured by sign-off on the routed and extracted partition. The partition
 # pins are tapped earlier than the top's registers by this much, so that
 # registers on both sides of a partition's edge are clocked together.
-set partition_clock_insertion_ps {slow 273 fast 150}
+set partition_clock_insertion_ps {slow 248 fast 139}
 
 # Longest the trunk may take to the partitions' clock pins at the slow corner
 set trunk_limit_ps 300
