@@ -77,7 +77,8 @@ Open (listed with their figures in `signoff/pending`, `tb/pending` and
   freeze waits for that fix
 - the partition's detailed routing time (2 h 55 min), caused by placement
   packed into dense blocks
-- seven mutants that survive the partition's whole run (`tb/pending`)
+- seven mutants that survive the partition's whole run, and one that
+  survives the top's CI run (`tb/pending`)
 - the top's clock trunk (430 to 446 ps to the partition pins, against 300 ps),
   its routing, GDS and whole sign-off, flat timing, and the IR maps
 - the top's cell count, 84,696 against the specification's limit, and the
