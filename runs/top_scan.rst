@@ -44,5 +44,20 @@ port buffers that placement had put on the ports that the chains now drive.
 
 The chains start and end 47 to 59 um from the west edge's scan pins, since
 the first and last top flip-flops of each chain are chosen near its
-partition. The floorplan check passes all 21 items on this database. The
-scan shift simulation was not run on the top's netlist.
+partition. The floorplan check passes all 21 items on this database.
+
+The scan shift and four-state reset simulations were run on the netlist of
+this database, with the routed partition's final netlist behind each
+partition instance (``make check-scan BLOCK=basanite_xbar`` and ``make
+check-reset BLOCK=basanite_xbar``, with ``NETLIST`` naming a netlist written
+from ``3_scan.odb`` by ``checks/write_netlist.tcl``, at commit ``6fe2d7c``).
+Both pass. The shift took 1,042 s, most of it Verilator's compile of the
+flattened netlist::
+
+   scan shift: every one of 74070 scan flip-flops lies on exactly one chain
+   scan shift: lengths 4629 to 4630, within 10%
+   scan shift: chain 15: length 4629, parity 1, 130 bits compared, 0 differ
+   SCAN SHIFT PASS basanite_xbar: 16 chains (1042 s)
+   RESET X PASS basanite_xbar: 83 control outputs known after every reset (221 s)
+
+Both must run again on the top's final netlist.
