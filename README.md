@@ -63,8 +63,9 @@ Closed:
 - the partition to GDS, with its LEF abstract and timing views (one session
   a corner), its scan shift and four-state reset simulations on the final
   netlist, and the targets that sign-off does not measure
-- the top through placement and scan stitching, with 32 lockup latches, and
-  its bump map for sign-off's IR analysis (`signoff/basanite_xbar.bumps.toml`,
+- the top through placement and scan stitching, with 32 lockup latches, its
+  scan shift and four-state reset simulations on that netlist, and its bump
+  map for sign-off's IR analysis (`signoff/basanite_xbar.bumps.toml`,
   written by `flow/basanite_xbar/bumps.tcl`)
 
 Open (listed with their figures in `signoff/pending`, `tb/pending` and
