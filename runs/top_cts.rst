@@ -66,6 +66,16 @@ Results
 An earlier version of the script, with the tree builder balancing every
 branch, put the top registers at about 702 ps.
 
+A third run, ``make THREADS=8 basanite_xbar-cts`` at commit ``5ba91d8`` on
+the routed partition's views and its measured insertion (248 ps at SS), gave
+the same register arrivals and put the partition pins at 459 to 465 ps. It
+was stopped after 48 minutes at the start of setup repair::
+
+   Registers at slow: mean 707.0 ps; by tap 704.7 702.6 706.1 709.6; behind u_clock_control.u_cfg_clock_gate.u_icg 721.2
+   Partition clock pins at slow, register mean less insertion 459.0 ps: 462.1 462.1 461.2 461.2 463.2 464.6 459.2 459.2
+   [INFO RSZ-0094] Found 3504 endpoints with setup violations.
+          0* | ... | -260.766 |  -244763.2 |  -247567.1 |   3504 | u_config.u_sequencer.state\[1\]$_DFF_P_/D
+
 Where the trunk's delay goes, slow corner, on the partition tree's views:
 
 .. list-table::
