@@ -38,7 +38,7 @@ other row names its run and commit.
 | Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `28f9ac8` |
 | Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 247.6 ps; within 23.4 ps | `checks/targets.tcl`, `28f9ac8` |
 | Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -18.5 ps | `runs/top_scan.rst`, `9ef5239` |
-| Top clock trunk to the partition pins, SS | at most 300 ps | 430 to 446 ps in a stopped trial (open) | `runs/top_cts.rst`, `9ef5239` |
+| Top clock trunk to the partition pins, SS | at most 300 ps | 459 to 465 ps in a stopped trial (open) | `runs/top_cts.rst`, `5ba91d8` |
 | Partition cells | about 22,000 | 20,030 synthesized (QUEUE_DEPTH 24), 25,254 routed | `runs/queue_depth.rst`, `runs/partition_route.rst` |
 | Top cells, its own | about 20,000 (limit 40,000, synthesis at most 60,000) | 84,696 (over) | `runs/top_place.rst` |
 | SLVT share | at most 28% | 0.8% partition routed, 6.8% top placed | `runs/partition_route.rst`, `runs/top_scan.rst` |
@@ -80,7 +80,7 @@ Open (listed with their figures in `signoff/pending`, `tb/pending` and
   packed into dense blocks
 - seven mutants that survive the partition's whole run, and one that
   survives the top's CI run (`tb/pending`)
-- the top's clock trunk (430 to 446 ps to the partition pins, against 300 ps),
+- the top's clock trunk (459 to 465 ps to the partition pins, against 300 ps),
   its routing, GDS and whole sign-off, flat timing, and the IR maps
 - the top's cell count, 84,696 against the specification's limit, and the
   margin in its grant cone (27 to 29 levels)
