@@ -120,12 +120,12 @@ detailed routing; the DRC column counts the router's markers.
      - 0
      - 0 markers
      - 4,461 before fill
-   * - ``top_cts``, two trials
+   * - ``top_cts``, three trials
      - ``basanite_xbar``
-     - ``9ef5239``
+     - ``5ba91d8``
      - clock tree, stopped in setup repair
-     - -260.6 before repair
-     - -247,833
+     - -260.8 before repair
+     - -247,567
      - not reached
      - not routed
      - not routed

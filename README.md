@@ -18,7 +18,7 @@ and has had its first whole sign-off run, which fails only on hold at one
 SRAM's data pins (-9.6 ps at FF), eight unbuffered ports, and gate-level runs
 that stop on an RTL assertion before reset has acted. The top is placed and
 its 16 scan chains are stitched through the partitions; its clock trunk has
-had two trials that were stopped in setup repair, and it is not routed. The
+had three trials that were stopped in setup repair, and it is not routed. The
 RTL is not frozen, because the gate-level finding needs an RTL change to the
 assertions. Bench figures come from the partition's whole sign-off run at
 commit `28f9ac8`, which runs the top's bench with the partition in it; each
