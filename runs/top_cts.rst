@@ -6,7 +6,7 @@ scanned database (``3_scan.odb`` of commit ``9ef5239``), run by hand in a
 scratch folder at four threads, once on the partition's placement views and
 once on views written from a partition clock tree. Neither run reached
 ``4_cts.odb``: both were stopped in the first setup repair pass after about 50
-minutes. No top clock tree has been built by ``make`` yet.
+minutes. A third run by ``make``, described below, was stopped at the same point.
 
 The stock stage stopped at once on the top with ``invalid command name
 "NULL"``, because its walk from a register towards the root expects every
