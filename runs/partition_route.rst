@@ -273,6 +273,45 @@ of pins annotated) and static IR drop:
 
 The IR figures are fed from the partition's 15 M7 supply pins as ideal
 sources, and the SRAM's power is the estimate that the specification gives,
-so they are estimates. The mutant check passes, with seven survivors that are
-listed in ``tb/pending``. The run wrote its 18 main figures to
+so they are estimates. The mutant check passes, with seven survivors that still
+need better tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Survives
+   * - 2
+     - ``rtl/xbar_master_order.sv:57``, bit 4 of ``count[i] - 1'b1`` stuck at
+       0 in ``u_write_request.u_order.count``
+     - every run
+   * - 15
+     - ``rtl/xbar_master_order.sv:56``, ``!add`` stuck at 1 in
+       ``u_read_request.u_order.count``
+     - every run
+   * - 17
+     - ``rtl/xbar_master_write_data.sv:171``, bit 0 of the order occupancy
+       sum inverted
+     - every run
+   * - 22
+     - ``rtl/xbar_master_write_data.sv:171``, ``u_write_request.ready`` stuck
+       at 1 in the order occupancy sum
+     - every run
+   * - 94
+     - ``rtl/xbar_master_order.sv:39``, the ID count limit compare stuck at 1
+       in ``lookup_ok``
+     - the control runs
+   * - 95
+     - ``rtl/xbar_master_request.sv:302``, ``u_write_request.room`` stuck at 1
+       in ``ready``
+     - the control runs
+   * - 96
+     - ``rtl/xbar_master_write_response.sv:133``, ``error_ready`` inverted in
+       ``prefer_error``
+     - the control runs
+
+The top's CI run at commit ``d431a3e`` leaves one survivor, in the port
+slice's hold value (``rtl/xbar_master_request.sv:125``, ``slice_size[1]``
+inverted), which only changes while the slice is empty. The run wrote its 18 main figures to
 ``runs/signoff.csv``.

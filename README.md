@@ -68,8 +68,7 @@ Closed:
   map for sign-off's IR analysis (`signoff/basanite_xbar.bumps.toml`,
   written by `flow/basanite_xbar/bumps.tcl`)
 
-Open (listed with their figures in `signoff/pending`, `tb/pending` and
-`runs/`):
+Open (listed with their figures in `signoff/pending` and `runs/`):
 - partition hold at the write table's SRAM data pins (-9.6 ps at FF), whose
   routed clock buffer clocks it 36 ps after the flip-flops that feed it
 - eight partition ports with no buffer between them and the logic
@@ -79,7 +78,7 @@ Open (listed with their figures in `signoff/pending`, `tb/pending` and
 - the partition's detailed routing time (2 h 55 min), caused by placement
   packed into dense blocks
 - seven mutants that survive the partition's whole run, and one that
-  survives the top's CI run (`tb/pending`)
+  survives the top's CI run (`runs/partition_route.rst`)
 - the top's clock trunk (459 to 465 ps to the partition pins, against 300 ps),
   its routing, GDS and whole sign-off, flat timing, and the IR maps
 - the top's cell count, 84,696 against the specification's limit, and the
