@@ -227,9 +227,7 @@ basanite_xbar-bumps-check: build/basanite_xbar/bumps.toml
 
 # Sign-off of both levels, from the sources to GDS, with the project's own checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 8
-SIGNOFF_OUT ?= build/signoff
 .PHONY: signoff $(foreach block,$(BLOCKS),signoff-run-$(block))
 
 signoff:
@@ -248,5 +246,5 @@ $(foreach block,$(BLOCKS),signoff-run-$(block)): signoff-run-%: build/%/6_final.
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff run signoff/$*.toml -> $(SIGNOFF_OUT)/$*"
 	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1 || true
-	@grep -E '^(PASS|FAIL|SKIP|PENDING|SIGNOFF)' $(SIGNOFF_OUT)/$*.log || true
+	@grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$*.log || true
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$*.log

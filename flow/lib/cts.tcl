@@ -41,7 +41,8 @@ detailed_placement
 
 # Build the tree
 # A level with a clock plan of its own builds its trunk in flow/BLOCK/cts.tcl.
-if {[file exists flow/$block/cts.tcl]} {
+set own_clock_plan [file exists flow/$block/cts.tcl]
+if {$own_clock_plan} {
   source flow/$block/cts.tcl
 } else {
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
@@ -99,7 +100,7 @@ proc branch_arrivals {corner} {
 # branches, and the free registers came out about 35 ps later than the gated
 # ones. A delay buffer goes while the free branch stays at least half a
 # buffer's delay behind, so the two means end within that half.
-if {![file exists flow/$block/cts.tcl]} {
+if {!$own_clock_plan} {
   set delay_buffers {}
   foreach inst [$db_block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -115,7 +116,10 @@ if {![file exists flow/$block/cts.tcl]} {
         lappend delay_buffers [$driver getName]
       }
       set input [$driver findITerm A]
-      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
     }
     break
   }
