@@ -120,6 +120,26 @@ detailed routing; the DRC column counts the router's markers.
      - 0
      - 0 markers
      - 4,461 before fill
+   * - ``partition_route``, hold repair on the routed layout
+     - ``xbar_master``
+     - ``28f9ac8``
+     - detailed routing of the changes, stopped
+     - not timed
+     - not timed
+     - +4.0 on the extracted layout, before routing
+     - n/a
+     - 268,897 at 30% of the first pass
+     - not reported
+   * - ``partition_route``, M5 straps at 4.32 um
+     - ``xbar_master``
+     - ``2ad4a51``
+     - detailed routing, stopped halfway through the first pass
+     - +3.7 at global route
+     - 0
+     - +3.8 at global route
+     - 0
+     - 2,065 at 30% of the first pass
+     - not reported
    * - ``top_cts``, three trials
      - ``basanite_xbar``
      - ``5ba91d8``

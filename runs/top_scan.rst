@@ -61,3 +61,10 @@ flattened netlist::
    RESET X PASS basanite_xbar: 83 control outputs known after every reset (221 s)
 
 Both must run again on the top's final netlist.
+
+.. image:: pictures/basanite_xbar_scan.png
+
+The picture is drawn by ``make basanite_xbar-picture PICTURE_STAGE=3_scan``
+from this run's ``3_scan.odb``, in the colours of the placement pictures. The
+partitions are blue. The spine's logic gathers in the central hot spot, east
+of the die's middle, which the clock trunk must avoid (``runs/top_cts.rst``).
