@@ -1359,11 +1359,13 @@ Other checks
   runs the grant cycle cycle by cycle with the buffer heads, wait masks and
   trackers. Both check ownership, data, order and deadlock at the smallest
   size at which a read and a write collide on one line.
-- A scan shift simulation is to pass a pattern through every chain of the
-  scan netlists (2 in the partition and 16 at the top). It is not written
-  yet, because the top's chains are not stitched.
-- A four-state simulation in Icarus is to show that no control output is
-  unknown after reset. It is not written yet.
+- A scan shift simulation (``make check-scan``) passes a pattern through
+  every chain of a level's netlist, 2 in the partition and 16 at the top.
+- A four-state simulation in Icarus (``make check-reset``) shows that no
+  control output is unknown after reset.
+- The RTL's assertions judge a module only after its registered reset has
+  been seen low. Gate-level runs start from random and all-ones states, in
+  which that reset reads high for its first cycles.
 - The floorplan check in CI holds the placed design and the flow's settings
   to this specification's utilization, keep-outs, pin sides, macro
   orientation, scan chains and routing layers.

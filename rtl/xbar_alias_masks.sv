@@ -100,8 +100,20 @@ module xbar_alias_masks import basanite_pkg::*; #(
     end
   end
 
+  // Assertions judge the design only once its reset has been applied
+  // Gate-level runs start from random and all-ones states, in which the
+  // registered reset reads high for its first cycles. Nothing but the
+  // assertions reads this flag, so synthesis keeps no register for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no head leaves while it still waits
-  assert property (@(posedge clk) !rst_n || (aw_pop & ~aw_clear) == '0);
-  assert property (@(posedge clk) !rst_n || (ar_pop & ~ar_clear) == '0);
+  assert property (@(posedge clk) !reset_seen || !rst_n || (aw_pop & ~aw_clear) == '0);
+  assert property (@(posedge clk) !reset_seen || !rst_n || (ar_pop & ~ar_clear) == '0);
 
 endmodule

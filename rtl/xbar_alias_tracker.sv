@@ -114,8 +114,20 @@ module xbar_alias_tracker import basanite_pkg::*; #(
     assign entry_master[e] = entry_id[e][SLAVE_ID_BITS-1 -: MASTER_BITS];
   end
 
+  // Assertions judge the design only once its reset has been applied
+  // Gate-level runs start from random and all-ones states, in which the
+  // registered reset reads high for its first cycles. Nothing but the
+  // assertions reads this flag, so synthesis keeps no register for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check allocation against capacity
-  assert property (@(posedge clk) !rst_n || !alloc || !full);
-  assert property (@(posedge clk) !rst_n || (free_slot & (free_slot - TRACKER_ENTRIES'(1))) == '0);
+  assert property (@(posedge clk) !reset_seen || !rst_n || !alloc || !full);
+  assert property (@(posedge clk) !reset_seen || !rst_n || (free_slot & (free_slot - TRACKER_ENTRIES'(1))) == '0);
 
 endmodule

@@ -58,8 +58,20 @@ module xbar_master_fifo #(
     end
   end
 
+  // Assertions judge the design only once its reset has been applied
+  // Gate-level runs start from random and all-ones states, in which the
+  // registered reset reads high for its first cycles. Nothing but the
+  // assertions reads this flag, so synthesis keeps no register for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Callers check the count before they push or pop
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && count == '0));
 
 endmodule

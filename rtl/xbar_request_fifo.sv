@@ -57,7 +57,19 @@ module xbar_request_fifo #(
   assign head_valid = |(occupied & read_slot);
   assign full = &occupied;
 
+  // Assertions judge the design only once its reset has been applied
+  // Gate-level runs start from random and all-ones states, in which the
+  // registered reset reads high for its first cycles. Nothing but the
+  // assertions reads this flag, so synthesis keeps no register for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check pop against occupancy
-  assert property (@(posedge clk) !rst_n || !pop || head_valid);
+  assert property (@(posedge clk) !reset_seen || !rst_n || !pop || head_valid);
 
 endmodule

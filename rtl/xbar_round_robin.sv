@@ -44,7 +44,19 @@ module xbar_round_robin #(
     end
   end
 
+  // Assertions judge the design only once its reset has been applied
+  // Gate-level runs start from random and all-ones states, in which the
+  // registered reset reads high for its first cycles. Nothing but the
+  // assertions reads this flag, so synthesis keeps no register for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check one grant at most
-  assert property (@(posedge clk) !rst_n || (grant & (grant - COUNT'(1))) == '0);
+  assert property (@(posedge clk) !reset_seen || !rst_n || (grant & (grant - COUNT'(1))) == '0);
 
 endmodule

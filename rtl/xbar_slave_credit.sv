@@ -40,8 +40,20 @@ module xbar_slave_credit #(
 
   assign available = (count != '0) | credit_q;
 
+  // Assertions judge the design only once its reset has been applied
+  // Gate-level runs start from random and all-ones states, in which the
+  // registered reset reads high for its first cycles. Nothing but the
+  // assertions reads this flag, so synthesis keeps no register for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the count range
-  assert property (@(posedge clk) !rst_n || !spend || available);
-  assert property (@(posedge clk) !rst_n || 32'(count) + 32'(credit_q) <= CREDITS);
+  assert property (@(posedge clk) !reset_seen || !rst_n || !spend || available);
+  assert property (@(posedge clk) !reset_seen || !rst_n || 32'(count) + 32'(credit_q) <= CREDITS);
 
 endmodule

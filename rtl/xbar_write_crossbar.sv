@@ -70,6 +70,18 @@ module xbar_write_crossbar import basanite_pkg::*; #(
 
   end
 
+  // Assertions judge the design only once its reset has been applied
+  // Gate-level runs start from random and all-ones states, in which the
+  // registered reset reads high for its first cycles. Nothing but the
+  // assertions reads this flag, so synthesis keeps no register for it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < NUM_SLAVES; k++) begin : g_slave
     logic [NUM_MASTERS-1:0] slave_take;
     logic [BEAT_BITS-1:0]   selected;
@@ -131,7 +143,7 @@ module xbar_write_crossbar import basanite_pkg::*; #(
     end
 
     // Check the order queue room at AW grant
-    assert property (@(posedge clk) !rst_n || !(|aw_grant[k]) || !order_full[k]);
+    assert property (@(posedge clk) !reset_seen || !rst_n || !(|aw_grant[k]) || !order_full[k]);
 
   end
 
@@ -157,7 +169,7 @@ module xbar_write_crossbar import basanite_pkg::*; #(
   end
 
   // Check the sender's credits and the route queue room at AW grant
-  assert property (@(posedge clk) !rst_n || (w_valid & buffer_full) == '0);
-  assert property (@(posedge clk) !rst_n || (aw_pop & route_full) == '0);
+  assert property (@(posedge clk) !reset_seen || !rst_n || (w_valid & buffer_full) == '0);
+  assert property (@(posedge clk) !reset_seen || !rst_n || (aw_pop & route_full) == '0);
 
 endmodule
