@@ -1252,7 +1252,8 @@ Runs
      - Master 0 reads consecutive lines in 256-byte bursts with one ID, so
        each burst goes to the next slave. Master 2 then streams 40 reads of
        one ID to one slave at latencies of 4, 9 and 16 cycles with ``rready``
-       stalls, and sends one more read of that ID to the next slave.
+       stalls, and sends one more read of that ID to the next slave. Each of
+       the three passes uses its own ID (7, 8 and 9).
      - no two slaves ever hold outstanding bursts of that ID, the moved read
        reaches its slave only after the stream's last beat was handed to
        the master, and the figure
@@ -1267,13 +1268,21 @@ Runs
        is set. The testbench writes
        all 256 windows of each master, unused ones invalid, before it first
        sets the master's enable bit, and then sends stray accesses to unused
-       windows. Master 5 holds ``bready`` low over 24 slave writes and 4
-       local errors of another ID, and master 3's queue fills behind a held
-       B while its writes change ``awsize``.
+       windows. Every master holds ``rready`` and ``bready`` low while it
+       fills two IDs to ``ID_COUNT_MAX`` on both channels, offers four more
+       of one ID to its empty queue, and then raises both for one cycle.
+       Master 5 holds ``bready`` low over 24 slave writes and 4 local errors
+       of another ID, then raises it one cycle in four. Master 3's queue
+       fills behind a held B while its writes change ``awsize``. Master 6
+       holds its W beats back behind a local error and 40 AWs.
      - the response and beat count of each error, precedence, ID order,
        nothing at any slave port for a local error, no change from a
-       partial-strobe write, the waiting local B out among the first three
-       after ``bready`` rises, and every field at the slave port
+       partial-strobe write, exactly ``ID_COUNT_MAX`` outstanding per ID
+       and exactly one more after one R and one B, the first local B out
+       among the first three after ``bready`` rises and the later ones
+       every second B, exactly 37 AWs taken ahead of their data (queue,
+       request buffer, W order and error unit), and every field at the
+       slave port
    * - ``tables`` (``+test=tables``)
      - Table writes and reads through the configuration port, table writes
        to windows in use by traffic, a table read and write waiting in the
@@ -1301,7 +1310,9 @@ Runs
        change. The bank model uses random latencies, returns different IDs
        out of order, and stalls its ready signals, and the master drivers
        stall ``rready`` and ``bready``. Master 0 holds ``bready`` low over
-       40 writes to all four slaves, so that its B credits run out.
+       40 writes to all four slaves, so that its B credits run out. In the
+       one-ID streams master m reads with ID 2m + seed and writes with ID
+       2m + seed + 1, so the two seeds between them stream every ID.
      - the model comparison, and that more B responses left the banks than
        the partition's B buffer holds
 

@@ -1305,11 +1305,13 @@ module basanite_xbar_tb;
   // Requests of the ID leave the queue while earlier ones complete, so an
   // issue and a retire of the ID meet in one cycle again and again. The
   // move to the next bank waits until the ID has nothing outstanding, and
-  // it never comes if the count of the ID has gone wrong.
+  // it never comes if the count of the ID has gone wrong. Each pass takes
+  // the next ID, since every ID has a counter of its own.
   task automatic one_id_switches();
     int latencies[3] = '{4, 9, 16};
     int stalls[3] = '{0, 0, 30};
     int slave;
+    bit [ID_BITS-1:0] id;
     xbar_transaction last_read;
     xbar_transaction moved;
 
@@ -1317,7 +1319,8 @@ module basanite_xbar_tb;
     watchdog_limit = cycle + 4000;
     for (int pass = 0; pass < 3; pass++) begin
       slave = pass % NUM_SLAVES;
-      note($sformatf("master 2 streams ID 7 to slave %0d at latency %0d, then moves to slave %0d", slave,
+      id = 4'(7 + pass);
+      note($sformatf("master 2 streams ID %0d to slave %0d at latency %0d, then moves to slave %0d", id, slave,
                      latencies[pass], (slave + 1) % NUM_SLAVES));
       for (int k = 0; k < NUM_SLAVES; k++) begin
         read_latency_min[k] = latencies[pass];
@@ -1325,21 +1328,21 @@ module basanite_xbar_tb;
       end
       rready_low_percent[2] = stalls[pass];
       for (int i = 0; i < 40; i++)
-        push_read(2, 4'd7, address(W_PRIVATE, 24'(24'h18_0000 + pass * 65536 + i * 1024 + slave * 256)), 8'd0, 3'd3,
+        push_read(2, id, address(W_PRIVATE, 24'(24'h18_0000 + pass * 65536 + i * 1024 + slave * 256)), 8'd0, 3'd3,
                   BURST_INCR, 3'd0, 0);
-      push_read(2, 4'd7, address(W_PRIVATE, 24'(24'h18_F000 + pass * 65536 + ((slave + 1) % NUM_SLAVES) * 256)),
+      push_read(2, id, address(W_PRIVATE, 24'(24'h18_F000 + pass * 65536 + ((slave + 1) % NUM_SLAVES) * 256)),
                 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
       wait_idle(1500);
 
       // Check that the move came, after the last read of the stream was handed over
-      last_read = board.find(2, 0, 4'd7, address(W_PRIVATE, 24'(24'h18_0000 + pass * 65536 + 39 * 1024 + slave * 256)));
-      moved = board.find(2, 0, 4'd7, address(W_PRIVATE, 24'(24'h18_F000 + pass * 65536 +
-                                                            ((slave + 1) % NUM_SLAVES) * 256)));
+      last_read = board.find(2, 0, id, address(W_PRIVATE, 24'(24'h18_0000 + pass * 65536 + 39 * 1024 + slave * 256)));
+      moved = board.find(2, 0, id, address(W_PRIVATE, 24'(24'h18_F000 + pass * 65536 +
+                                                          ((slave + 1) % NUM_SLAVES) * 256)));
       expect_that(last_read != null && moved != null, "one-ID stream: a read was never accepted");
       if (last_read != null && moved != null) begin
         expect_that(moved.issue_cycle >= 0 && moved.master_done_cycle >= 0,
-                    $sformatf("one-ID stream: the read that moves ID 7 to slave %0d never completed",
-                              (slave + 1) % NUM_SLAVES));
+                    $sformatf("one-ID stream: the read that moves ID %0d to slave %0d never completed",
+                              id, (slave + 1) % NUM_SLAVES));
         expect_that(moved.issue_cycle > last_read.master_done_cycle,
                     $sformatf("one-ID stream: moved read issued in cycle %0d, last read of the stream done in %0d",
                               moved.issue_cycle, last_read.master_done_cycle));
@@ -2172,22 +2175,110 @@ module basanite_xbar_tb;
       push_read(master, id, addr, len, size, burst, prot, 0);
   endfunction
 
+  // At most ID_COUNT_MAX transactions of one ID are outstanding, on every master and channel
+  //
+  // Every master holds rready and bready low while it fills IDs m and m+8 to
+  // the limit on both channels. More requests of ID m then arrive at an empty
+  // queue, where they must wait like those at the head. One R and one B are
+  // then handed over, and exactly one more request of ID m may leave, which
+  // also shows a count that went wrong as it fell from the limit.
+  task automatic outstanding_limit();
+    int reads_done[NUM_MASTERS];
+    int writes_done[NUM_MASTERS];
+    bit [23:0] read_offset[NUM_MASTERS];
+    bit [23:0] write_offset[NUM_MASTERS];
+    longint start;
+
+    note("outstanding limit of one ID");
+    start = cycle;
+    for (int m = 0; m < NUM_MASTERS; m++) begin
+      stall_responses[m] = 1;
+      read_offset[m] = 24'h00_0000 | 24'((m % NUM_SLAVES) * 256);
+      write_offset[m] = 24'h00_0400 | 24'(((m + 1) % NUM_SLAVES) * 256);
+    end
+
+    // Fill both IDs of every master to the limit
+    for (int id = 0; id < 2; id++)
+      for (int i = 0; i < ID_COUNT_MAX; i++)
+        for (int m = 0; m < NUM_MASTERS; m++) begin
+          push_read(m, 4'(m + id * 8), address(W_PRIVATE, read_offset[m]), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
+          push_write(m, 4'(m + id * 8), address(W_PRIVATE, write_offset[m]), 8'd0, 3'd3, BURST_INCR, 3'd0, 0,
+                     DATA_RANDOM);
+        end
+    wait_cycles(600);
+    for (int m = 0; m < NUM_MASTERS; m++)
+      for (int id = 0; id < 2; id++) begin
+        expect_that(board.issued_count(m, 0, 4'(m + id * 8), start) == ID_COUNT_MAX,
+                    $sformatf("master %0d: %0d reads of ID %0d outstanding, expected %0d", m,
+                              board.issued_count(m, 0, 4'(m + id * 8), start), m + id * 8, ID_COUNT_MAX));
+        expect_that(board.issued_count(m, 1, 4'(m + id * 8), start) == ID_COUNT_MAX,
+                    $sformatf("master %0d: %0d writes of ID %0d outstanding, expected %0d", m,
+                              board.issued_count(m, 1, 4'(m + id * 8), start), m + id * 8, ID_COUNT_MAX));
+      end
+    note($sformatf("master 0 had %0d reads and %0d writes of ID 0 out behind rready and bready low",
+                   board.issued_count(0, 0, 4'd0, start), board.issued_count(0, 1, 4'd0, start)));
+
+    // Offer four more of ID m to the empty queues
+    for (int i = 0; i < 4; i++)
+      for (int m = 0; m < NUM_MASTERS; m++) begin
+        push_read(m, 4'(m), address(W_PRIVATE, read_offset[m]), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
+        push_write(m, 4'(m), address(W_PRIVATE, write_offset[m]), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+      end
+    wait_cycles(100);
+    for (int m = 0; m < NUM_MASTERS; m++) begin
+      expect_that(board.issued_count(m, 0, 4'(m), start) == ID_COUNT_MAX,
+                  $sformatf("master %0d: %0d reads of ID %0d left with the queue empty, expected %0d", m,
+                            board.issued_count(m, 0, 4'(m), start), m, ID_COUNT_MAX));
+      expect_that(board.issued_count(m, 1, 4'(m), start) == ID_COUNT_MAX,
+                  $sformatf("master %0d: %0d writes of ID %0d left with the queue empty, expected %0d", m,
+                            board.issued_count(m, 1, 4'(m), start), m, ID_COUNT_MAX));
+      reads_done[m] = board.completed_reads[m];
+      writes_done[m] = board.completed_writes[m];
+    end
+
+    // Raise rready and bready for one cycle
+    for (int m = 0; m < NUM_MASTERS; m++)
+      stall_responses[m] = 0;
+    wait_cycles(1);
+    for (int m = 0; m < NUM_MASTERS; m++)
+      stall_responses[m] = 1;
+    wait_cycles(100);
+
+    // Check that one R and one B were handed over, and one more request of ID m left on each channel
+    for (int m = 0; m < NUM_MASTERS; m++) begin
+      expect_that(board.completed_reads[m] == reads_done[m] + 1 && board.completed_writes[m] == writes_done[m] + 1,
+                  $sformatf("master %0d: %0d reads and %0d writes completed in one cycle of rready and bready", m,
+                            board.completed_reads[m] - reads_done[m], board.completed_writes[m] - writes_done[m]));
+      expect_that(board.issued_count(m, 0, 4'(m), start) == ID_COUNT_MAX + 1,
+                  $sformatf("master %0d: %0d reads of ID %0d left after one completed, expected %0d", m,
+                            board.issued_count(m, 0, 4'(m), start), m, ID_COUNT_MAX + 1));
+      expect_that(board.issued_count(m, 1, 4'(m), start) == ID_COUNT_MAX + 1,
+                  $sformatf("master %0d: %0d writes of ID %0d left after one completed, expected %0d", m,
+                            board.issued_count(m, 1, 4'(m), start), m, ID_COUNT_MAX + 1));
+    end
+    for (int m = 0; m < NUM_MASTERS; m++)
+      stall_responses[m] = 0;
+    wait_idle(3000);
+  endtask
+
   // Local and slave B responses of master 5 alternate once both wait
   //
   // Slave responses fill the partition's B buffer behind a low bready, and
-  // then the first of four local errors reaches the error unit. At the
-  // release only that local response is sure to be waiting, so only it is
-  // held to the alternation: at most the B already in the output register
-  // and one more slave response may go ahead of it. The later local errors
-  // leave the queue head one at a time, at cycles that the port does not
-  // show, so their places are printed and not checked.
+  // then the first of four local errors reaches the error unit. After the
+  // release bready is high one cycle in four, which leaves the error unit
+  // time to take the next local error from the queue head between two
+  // handshakes. Both sources then wait at every handshake, so at most the B
+  // already in the output register and one more slave response go ahead of
+  // the first local response, and the later ones follow every second B.
   task automatic local_b_alternation();
     longint release_cycle;
     xbar_transaction handed[$];
     xbar_transaction item;
     string pattern;
     int first_local;
+    int previous_local;
     int locals;
+    int completed;
 
     note("master 5: slave B responses back up behind bready, then local errors join them");
     stall_responses[5] = 1;
@@ -2200,6 +2291,13 @@ module basanite_xbar_tb;
                  DATA_RANDOM);
     wait_cycles(100);
     release_cycle = cycle;
+    completed = board.completed_writes[5];
+
+    // Raise bready one cycle in four until every B is handed over
+    while (board.completed_writes[5] < completed + 28 && cycle < release_cycle + 400) begin
+      stall_responses[5] = cycle % 4 != 0;
+      @(negedge clk);
+    end
     stall_responses[5] = 0;
     wait_idle(1000);
 
@@ -2219,6 +2317,7 @@ module basanite_xbar_tb;
     // Check the place of the first local response
     pattern = "";
     first_local = -1;
+    previous_local = -1;
     locals = 0;
     foreach (handed[i]) begin
       pattern = {pattern, handed[i].forwarded ? "S" : "L"};
@@ -2226,6 +2325,11 @@ module basanite_xbar_tb;
         locals++;
         if (first_local < 0)
           first_local = i;
+        else
+          expect_that(i == previous_local + 2,
+                      $sformatf("master 5: local B %0d went out %0d places after the one before, expected 2", locals,
+                                i - previous_local));
+        previous_local = i;
       end
     end
     note($sformatf("master 5 B order after the release: %s", pattern));
@@ -2235,6 +2339,38 @@ module basanite_xbar_tb;
     expect_that(first_local >= 0 && first_local <= 2,
                 $sformatf("master 5: the waiting local B went out behind %0d slave B responses after the release",
                           first_local));
+  endtask
+
+  // Master 6 offers AWs while it holds every W beat back
+  //
+  // A local error write goes first and waits in the error unit for its
+  // beats. The next twelve writes fill the AW request buffer and the W order
+  // queues at the spine, and the queue fills behind them. The AWs come every
+  // second cycle, so awready rises again whenever one place is left. Every
+  // AW accepted needs an entry of the send-or-drop record, which holds
+  // exactly that many.
+  task automatic writes_ahead_of_data();
+    int sent;
+    int accepted;
+    int expected;
+
+    note("master 6: AWs ahead of their W beats");
+    expected = DEFAULT_QUEUE_DEPTH + REQUEST_BUFFER_DEPTH + W_ORDER_DEPTH + 1;
+    stall_write_data[6] = 1;
+    sent = aw_sent[6];
+    push_write(6, 4'd4, address(W_INVALID, 24'h74_0000), 8'd1, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    for (int i = 0; i < expected + 3; i++)
+      push_write(6, 4'd5, address(W_PRIVATE, 24'(24'h74_0000 + i * 1024 + 256)), 8'd0, 3'd3, BURST_INCR, 3'd0, 1,
+                 DATA_RANDOM);
+    wait_cycles(200);
+
+    // Check that the port took exactly as many AWs as wait for data
+    accepted = aw_sent[6] - sent;
+    note($sformatf("master 6 took %0d AWs with its W beats held back", accepted));
+    expect_that(accepted == expected,
+                $sformatf("master 6 took %0d AWs ahead of their W beats, expected %0d", accepted, expected));
+    stall_write_data[6] = 0;
+    wait_idle(1000);
   endtask
 
   // Master 3 writes of changing sizes, taken as awready rises after stalls
@@ -2338,36 +2474,13 @@ module basanite_xbar_tb;
     end
     wait_idle(2000);
 
-    // At most ID_COUNT_MAX transactions of one ID are outstanding, on every master and channel
-    note("outstanding limit of one ID");
-    for (int m = 0; m < NUM_MASTERS; m++) begin
-      read_hold[line_of({16'h0100 + 16'(m), 24'h00_0200})] = 1;
-      write_hold[line_of({16'h0100 + 16'(m), 24'h00_0600})] = 1;
-    end
     set_enable(8'hFF);
     for (int m = 4; m < NUM_MASTERS; m++)
       configure(8'(1 << m), 8'h00, 8'hFF);
-    for (int i = 0; i < ID_COUNT_MAX + 5; i++)
-      for (int m = 0; m < NUM_MASTERS; m++) begin
-        push_read(m, 4'd11, address(W_PRIVATE, 24'h00_0200), 8'd0, 3'd3, BURST_INCR, 3'd0, 0);
-        push_write(m, 4'd12, address(W_PRIVATE, 24'h00_0600), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
-      end
-    wait_cycles(400);
-    for (int m = 0; m < NUM_MASTERS; m++) begin
-      expect_that(board.issued_count(m, 0, 4'd11) == ID_COUNT_MAX,
-                  $sformatf("master %0d: %0d reads of one ID outstanding, expected %0d", m,
-                            board.issued_count(m, 0, 4'd11), ID_COUNT_MAX));
-      expect_that(board.issued_count(m, 1, 4'd12) == ID_COUNT_MAX,
-                  $sformatf("master %0d: %0d writes of one ID outstanding, expected %0d", m,
-                            board.issued_count(m, 1, 4'd12), ID_COUNT_MAX));
-    end
-    note($sformatf("master 0 had %0d reads and %0d writes of one ID out while the banks held them",
-                   board.issued_count(0, 0, 4'd11), board.issued_count(0, 1, 4'd12)));
-    read_hold.delete();
-    write_hold.delete();
-    wait_idle(3000);
+    outstanding_limit();
     local_b_alternation();
     sizes_after_stalls();
+    writes_ahead_of_data();
     set_enable(8'h0F);
 
     // Compare every case with its expected response
@@ -2819,13 +2932,16 @@ module basanite_xbar_tb;
     b_backlog_master0();
 
     // Stream one ID to one bank, then move it to the next bank
+    //
+    // Each master takes its own IDs, and the two seeds take the odd and the
+    // even ones, so every read and write ID is streamed on one of the runs.
     note("one-ID streams on every master");
     for (int m = 0; m < NUM_MASTERS; m++)
       for (int i = 0; i < 64; i++) begin
-        push_read(m, 4'd6, address(W_PRIVATE, 24'((m + i / 16) % 4 * 256 + 24'h10_0000)), 8'd0, 3'd3, BURST_INCR,
-                  3'd0, 0);
-        push_write(m, 4'd7, address(W_PRIVATE, 24'((m + i / 16) % 4 * 256 + 24'h20_0000)), 8'd0, 3'd3, BURST_INCR,
-                   3'd0, 0, DATA_RANDOM);
+        push_read(m, 4'(2 * m + seed), address(W_PRIVATE, 24'((m + i / 16) % 4 * 256 + 24'h10_0000)), 8'd0, 3'd3,
+                  BURST_INCR, 3'd0, 0);
+        push_write(m, 4'(2 * m + seed + 1), address(W_PRIVATE, 24'((m + i / 16) % 4 * 256 + 24'h20_0000)), 8'd0,
+                   3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
       end
     wait_idle(5000);
   endtask

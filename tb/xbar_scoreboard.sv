@@ -445,13 +445,13 @@ package xbar_scoreboard;
       end
     endfunction
 
-    // Requests of one master and ID that have reached a slave
-    function int issued_count(int master, bit write, bit [ID_BITS-1:0] id);
+    // Requests of one master and ID, accepted from a given cycle on, that have reached a slave
+    function int issued_count(int master, bit write, bit [ID_BITS-1:0] id, longint since = 0);
       int count;
       count = 0;
       foreach (history[i])
         if (history[i].request.master == master && history[i].request.write == write && history[i].request.id == id
-            && history[i].issue_cycle >= 0)
+            && history[i].accept_cycle >= since && history[i].issue_cycle >= 0)
           count++;
       return count;
     endfunction

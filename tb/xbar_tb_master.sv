@@ -123,8 +123,8 @@ module xbar_tb_master
         end
       end
 
-      // Offer the next W beat after its gap, and after its AW when asked to
-      if (!w_on && w_queue[INDEX].size() > 0
+      // Offer the next W beat after its gap, after its AW when asked to, and not while W is stalled
+      if (!w_on && w_queue[INDEX].size() > 0 && !stall_write_data[INDEX]
           && (!w_waits_for_aw[INDEX] || w_queue[INDEX][0].aw_number < aw_sent[INDEX])) begin
         if (!w_started) begin
           w_started = 1;

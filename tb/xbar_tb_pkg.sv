@@ -35,6 +35,7 @@ package xbar_tb_pkg;
   int bready_low_percent[NUM_MASTERS];
   bit w_waits_for_aw[NUM_MASTERS];
   bit stall_responses[NUM_MASTERS];
+  bit stall_write_data[NUM_MASTERS];
 
   // Bank settings
   int read_latency_min[NUM_SLAVES];
@@ -129,6 +130,7 @@ package xbar_tb_pkg;
       bready_low_percent[m] = 0;
       w_waits_for_aw[m] = 1;
       stall_responses[m] = 0;
+      stall_write_data[m] = 0;
     end
     for (int k = 0; k < NUM_SLAVES; k++) begin
       read_latency_min[k] = 4;
