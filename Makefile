@@ -29,7 +29,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the OpenROAD flow scripts, which hold platforms/asap7)
 endif
 
-.PHONY: all FORCE $(foreach block,$(BLOCKS),$(foreach stage,synth floorplan place cts grt route final abstract clean,$(block)-$(stage)))
+.PHONY: all FORCE $(foreach block,$(BLOCKS),$(foreach stage,synth floorplan place cts grt route eco final abstract clean,$(block)-$(stage)))
 
 all: basanite_xbar-place
 
@@ -107,7 +107,17 @@ build/$(1)/5_route.key: build/$(1)/5_1_grt.odb flow/lib/setup.tcl flow/lib/detai
 build/$(1)/5_route.odb: build/$(1)/5_route.key
 	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/detail_route.tcl,build/$(1)/logs/5_route.log)
 
-build/$(1)/6_final.key: build/$(1)/5_route.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/finish.tcl \
+# Repair the last hold misses on the routed layout by swapping cells between
+# Vt flavours, which keeps every cell's footprint, pins and wires
+build/$(1)/5_2_eco.key: build/$(1)/5_route.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
+		flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
+	$$(call write_key,$(1) eco)
+
+build/$(1)/5_2_eco.odb: build/$(1)/5_2_eco.key
+	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/eco.tcl,build/$(1)/logs/5_2_eco.log)
+	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/eco_apply.tcl,build/$(1)/logs/5_2_eco_apply.log)
+
+build/$(1)/6_final.key: build/$(1)/5_2_eco.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/finish.tcl \
 		flow/lib/report.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
 	$$(call write_key,$(1) finish)
 
@@ -127,6 +137,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def $$($(1)_GDS)
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_route.odb
+$(1)-eco: build/$(1)/5_2_eco.odb
 $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
 
 build/$(1)/abstract.key: build/$(1)/$$($(1)_ABSTRACT_SOURCE).odb $$(if $$(filter 6_final,$$($(1)_ABSTRACT_SOURCE)),build/$(1)/6_final.spef) $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/abstract.tcl \

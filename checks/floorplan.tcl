@@ -285,9 +285,13 @@ if {$block eq "basanite_xbar"} {
 }
 
 # Check utilization of cells, taps and macros over the core
+# Fill and decap cells, which the final stage adds to every row, don't count.
 if {$block eq "xbar_master"} {
   set used 0.0
   foreach inst [$db_block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
     set box [$inst getBBox]
     set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
   }
@@ -311,7 +315,7 @@ proc source_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
@@ -347,7 +351,7 @@ if {$plain == 0 && $loose_enable == 0 && $flops > 0} {
 }
 
 # Trace each chain from its scan input to its scan output
-# A chain steps from an output net, through any buffers, to the register whose
+# A chain steps from an output net, through any buffers or hold delay cells, to the register whose
 # SI is on it, to a lockup latch (D) or to a partition (scan_in[j], leaving at
 # scan_out[j]). A partition counts the length of its own chain.
 proc chain_steps {block} {

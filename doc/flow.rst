@@ -87,6 +87,8 @@ Scripts
      - global routing, repair on its parasitics, incremental reroute
    * - ``flow/lib/detail_route.tcl``
      - detailed routing, which fails on any marker left
+   * - ``flow/lib/eco.tcl``
+     - hold repair on the extracted routed layout by Vt swaps
    * - ``flow/lib/finish.tcl``
      - fill, the final database, netlist, constraints and extracted SPEF
    * - ``flow/lib/abstract.tcl``
@@ -311,8 +313,14 @@ rules ask for 45 nm. Signals of the partition route on M2 to M6.
 Placement
 ---------
 
-Placement is timing driven at a target density of 0.62. After global placement
-the scan chains are stitched, ``repair_design`` fixes slew, capacitance and a
+Placement is timing driven at a target density of 0.58 in the partition. At
+0.62 the placer packed the cells into dense blocks, and detailed routing took
+2 hours 55 minutes. After global placement the scan chains are stitched, and
+``buffer_ports`` puts a ``BUFx2`` between every port and its logic (650 in the
+partition), which sign-off asks for. These buffers are marked dont-touch,
+because setup repair would otherwise remove them as delay. Hold repair, which
+fails on a net whose only load is dont-touch (RSZ-3009), lifts the mark while
+it runs. Then ``repair_design`` fixes slew, capacitance and a
 fanout of more than 24, and detailed placement legalizes the cells. The fanout
 limit turns the scan enable's net into a tree at most six buffers deep, where
 slew repair alone chains buffers 30 deep. ``repair_timing`` then
@@ -368,6 +376,17 @@ hold are repaired again on the global routes, and the changed nets are
 rerouted incrementally. ASAP7 states no antenna rules, so ``check_antennas``
 only confirms that. Detailed routing runs up to 64 iterations and the stage
 fails on any marker left.
+
+Hold at the fast corner is repaired once more on the extracted routed layout
+(``flow/lib/eco.tcl``, stage ``5_2_eco``), because the routed clock wires can
+move arrivals by some picoseconds from the tree stage's estimate. Every
+endpoint below the 4 ps margin has its worst path read, and its cells take a
+slower Vt flavour, launch flip-flop first, until the endpoint meets the margin.
+A buffer that clocks a macro alone takes a faster flavour instead. The
+flavours of a cell share its footprint and pins, so no wire changes and no
+routing is needed. A swap is undone if it takes setup below the routed
+layout's slack or the 5 ps margin, and the swaps are listed in
+``reports/5_2_eco_swaps.txt``.
 
 The final stage fills every row with ``DECAPx10`` down to ``FILLERxp5`` in
 each Vt flavour, because the placer puts only fillers of a cell's own

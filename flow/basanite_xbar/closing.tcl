@@ -2,7 +2,6 @@
 
 # Clock tree below the trunk's taps, in the first mapping flavour
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set port_buffer BUFx2_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter_um 40

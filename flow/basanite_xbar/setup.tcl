@@ -61,3 +61,6 @@ set place_repair_tns_percent 0
 set place_second_repair_passes 20
 set max_fanout 24
 set max_slvt_share 0.28
+
+# Buffer between each port and its logic, placed with the cells
+set port_buffer BUFx2_ASAP7_75t_R

@@ -209,7 +209,22 @@ repair_timing -setup -setup_margin $cts_setup_margin_ps -skip_last_gasp -repair_
 foreach flavour [lrange $map_flavours 0 1] {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$flavour]
 }
+# Lift the port buffers' protection for hold repair
+# The repair fails (RSZ-3009) where it would buffer a port net whose only load
+# may not be touched. It never removes a buffer, so they stay all the same.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend port_buffers [get_cells [$inst getName]]
+  }
+}
+if {[llength $port_buffers] > 0} {
+  unset_dont_touch $port_buffers
+}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
 detailed_placement
 check_placement -verbose
 

@@ -2,7 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/$block/closing.tcl
-load_stage $build_dir/5_route.odb
+load_stage $build_dir/5_2_eco.odb
 set db_block [ord::get_db_block]
 
 # Fill every row and join the new cells to the supplies
@@ -15,6 +15,13 @@ foreach flavour $flavours {
   }
 }
 filler_placement $fill_masters
+
+# Lift the port buffers' dont-touch, which keeps global_connect off their supply pins
+foreach inst [$db_block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_placement -verbose
 

@@ -32,7 +32,22 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -skip_last_gasp -repair_tns 100
+# Lift the port buffers' protection for hold repair
+# The repair fails (RSZ-3009) where it would buffer a port net whose only load
+# may not be touched. It never removes a buffer, so they stay all the same.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend port_buffers [get_cells [$inst getName]]
+  }
+}
+if {[llength $port_buffers] > 0} {
+  unset_dont_touch $port_buffers
+}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 check_placement -verbose

@@ -63,6 +63,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain: [llength $keyed] flops in $columns columns"
 }
 
+# Put a buffer between every port and the logic behind it
+# Sign-off asks for one at each port. Without them, eight of the partition's
+# ports met flip-flops or gates directly. Timing repair would remove them as
+# buffers that cost delay, so they are kept from it.
+set before_ports [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_ports [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before_ports [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Port buffers: [llength $port_buffers]"
+
 # Repair slew, capacitance, fanout and wire length
 # The fanout limit makes the repair build trees for the scan enable and other
 # wide nets, where slew repair alone would chain buffers 30 deep.

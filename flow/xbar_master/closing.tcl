@@ -3,7 +3,6 @@
 # Clock tree, in the first mapping flavour
 set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set port_buffer BUFx2_ASAP7_75t_R
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24

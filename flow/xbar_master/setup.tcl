@@ -38,7 +38,10 @@ set supply_pin_layer M7
 
 # Placement; the functional constraints hold the free ports at 0
 set flow_free_ports {scan_en}
-set place_density 0.62
+set place_density 0.58
 set place_setup_margin_ps 25
 set max_fanout 24
 set max_slvt_share 0.28
+
+# Buffer between each port and its logic, placed with the cells
+set port_buffer BUFx2_ASAP7_75t_R
