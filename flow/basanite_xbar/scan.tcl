@@ -274,6 +274,7 @@ proc remove_buffers {net stop} {
       error "[$net getName] is not a buffered branch of [$stop getName]"
     }
     set previous [[$driver findITerm A] getNet]
+    $driver setDoNotTouch 0
     odb::dbInst_destroy $driver
     incr removed
     if {$removed > 1} {
@@ -407,6 +408,18 @@ foreach port $flow_free_ports {
   unset_case_analysis [get_ports $port]
 }
 estimate_parasitics -placement
+
+# Buffer each scan output at its port again, as placement did every port
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$db_block findBTerm "$chain_out_port\[$chain\]"]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name scan_out_buffer_$chain \
+    -net_name scan_out_buffered_$chain -location $location
+  set_dont_touch [get_cells scan_out_buffer_$chain]
+}
+
+# Repair the new links and legalize
 repair_design
 detailed_placement
 
