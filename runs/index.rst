@@ -140,6 +140,16 @@ detailed routing; the DRC column counts the router's markers.
      - 0
      - 2,065 at 30% of the first pass
      - not reported
+   * - ``top_scan``, every port buffered
+     - ``basanite_xbar``
+     - ``0c05ea1``
+     - scan stitching
+     - -31.7
+     - -809
+     - +2.0 (ideal clock)
+     - not routed
+     - not routed
+     - not reported
    * - ``top_cts``, three trials
      - ``basanite_xbar``
      - ``5ba91d8``
@@ -150,3 +160,23 @@ detailed routing; the DRC column counts the router's markers.
      - not routed
      - not routed
      - not reported
+   * - ``partition_closing``, first whole run
+     - ``xbar_master``
+     - ``31270ea``
+     - GDS from a reordered database
+     - +14.0
+     - 0
+     - +0.3
+     - 0
+     - 0 markers in the router, 11,285 in the read-back of sign-off
+     - 4,547 before fill
+   * - ``partition_closing``, SIGNOFF PASS
+     - ``xbar_master``
+     - ``31270ea``
+     - GDS, extracted
+     - +14.0 in the flow, +3.8 in sign-off
+     - 0
+     - +4.0 in sign-off
+     - 0
+     - 0 markers
+     - 4,547 before fill

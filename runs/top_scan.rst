@@ -68,3 +68,37 @@ The picture is drawn by ``make basanite_xbar-picture PICTURE_STAGE=3_scan``
 from this run's ``3_scan.odb``, in the colours of the placement pictures. The
 partitions are blue. The spine's logic gathers in the central hot spot, east
 of the die's middle, which the clock trunk must avoid (``runs/top_cts.rst``).
+
+With every port buffered
+------------------------
+
+``make THREADS=4 basanite_xbar-scan`` at commit ``0c05ea1`` ran the top's
+synthesis, floorplan, placement and scan stitching again, now with a buffer
+at every port (3,402 of them) and on the partition's new placement views.
+The stitching removes the buffers between each scan port and its partition
+and buffers each scan output again once the chains are joined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``9ef5239``)
+     - With port buffers (``0c05ea1``)
+   * - setup WNS, SS
+     - -18.5 ps
+     - -31.7 ps
+   * - setup TNS, SS
+     - -188 ps
+     - -809 ps
+   * - hold WNS, FF, ideal clock
+     - -9.4 ps
+     - +2.0 ps
+   * - cells
+     - 103,064
+     - 101,175
+   * - SLVT share
+     - 6.8%
+     - 7.4%
+
+Setup stays within the -50 ps allowed before the tree. The scan shift and
+reset simulations were not run again on this netlist.

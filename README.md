@@ -13,36 +13,35 @@ which holds the crossbar spine, the slave ports and the configuration logic.
 
 ![The top after placement: eight partitions in two rows, the spine's logic between them](runs/pictures/basanite_xbar_place.png)
 
-**Status: not signed off.** The partition `xbar_master` is routed to GDS
-and has had its first whole sign-off run, which fails only on hold at one
-SRAM's data pins (-9.6 ps at FF), eight unbuffered ports, and gate-level runs
-that stop on an RTL assertion before reset has acted. The top is placed and
-its 16 scan chains are stitched through the partitions; its clock trunk has
-had three trials that were stopped in setup repair, and it is not routed. The
-RTL is not frozen, because the gate-level finding needs an RTL change to the
-assertions. Bench figures come from the partition's whole sign-off run at
-commit `28f9ac8`, which runs the top's bench with the partition in it; each
+**Status: the partition is signed off; the top is not.** The partition
+`xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `31270ea`,
+`runs/partition_closing.rst`), routed to GDS with every port buffered and its
+last hold misses repaired by Vt swaps on the routed layout. The top is placed
+and its 16 scan chains are stitched through the partitions; its clock trunk
+has had three trials that were stopped in setup repair, and it is not routed.
+The RTL is frozen at commit `706d07d`. Bench figures come from the partition's
+whole sign-off run, which runs the top's bench with the partition in it; each
 other row names its run and commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slave read / write beats per cycle, power virus | at least 4.0 each | 4.000 / 4.000 | bench `workload`, `28f9ac8` |
-| One master's read / write beats per cycle, slave latency 24 | at least 1.0 each | 1.000 / 1.000 | bench `master_throughput`, `28f9ac8` |
-| Request latency, master handshake to slave VALID | at most 6 cycles | 6 | bench `latency`, `28f9ac8` |
-| Single-ID stream of 256-byte bursts | no bound (ordering limit) | 0.473 beats a cycle | bench `single_id`, `28f9ac8` |
-| Partition setup WNS, SS, 5% OCV, extracted, func | 0 or better | +30.7 ps | `runs/partition_route.rst`, `28f9ac8` |
-| Partition hold WNS, FF, extracted, func and shift | 0 or better | -9.6 ps, 9 endpoints (open) | `runs/partition_route.rst`, `28f9ac8` |
-| Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `28f9ac8` |
-| Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `28f9ac8` |
-| Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 247.6 ps; within 23.4 ps | `checks/targets.tcl`, `28f9ac8` |
-| Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -18.5 ps | `runs/top_scan.rst`, `9ef5239` |
+| Slave read / write beats per cycle, power virus | at least 4.0 each | 4.000 / 4.000 | bench `workload`, `31270ea` |
+| One master's read / write beats per cycle, slave latency 24 | at least 1.0 each | 1.000 / 1.000 | bench `master_throughput`, `31270ea` |
+| Request latency, master handshake to slave VALID | at most 6 cycles | 6 | bench `latency`, `31270ea` |
+| Single-ID stream of 256-byte bursts | no bound (ordering limit) | 0.473 beats a cycle | bench `single_id`, `31270ea` |
+| Partition setup WNS, SS, 5% OCV, extracted, func | 0 or better | +3.8 ps | `runs/partition_closing.rst`, `31270ea` |
+| Partition hold WNS, FF, extracted, func and shift | 0 or better | +4.0 ps | `runs/partition_closing.rst`, `31270ea` |
+| Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `31270ea` |
+| Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `31270ea` |
+| Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 285.5 ps; within 33.0 ps | `checks/targets.tcl`, `31270ea` |
+| Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -31.7 ps, with every port buffered | `runs/top_scan.rst`, `0c05ea1` |
 | Top clock trunk to the partition pins, SS | at most 300 ps | 459 to 465 ps in a stopped trial (open) | `runs/top_cts.rst`, `5ba91d8` |
-| Partition cells | about 22,000 | 20,030 synthesized (QUEUE_DEPTH 24), 25,254 routed | `runs/queue_depth.rst`, `runs/partition_route.rst` |
+| Partition cells | about 22,000 | 20,227 synthesized (QUEUE_DEPTH 24), 26,281 routed | `runs/queue_depth.rst`, `runs/partition_closing.rst` |
 | Top cells, its own | about 20,000 (limit 40,000, synthesis at most 60,000) | 84,696 (over) | `runs/top_place.rst` |
-| SLVT share | at most 28% | 0.8% partition routed, 6.8% top placed | `runs/partition_route.rst`, `runs/top_scan.rst` |
-| Partition utilization | 53% | 53.0% at global route, before fill | `runs/partition_route.rst` |
+| SLVT share | at most 28% | 1.1% partition routed, 7.4% top after scan stitching | `runs/partition_closing.rst` |
+| Partition utilization | 53% | 53.9% routed, before fill | `runs/partition_closing.rst` |
 | Partition outline | from 53% utilization | 130.032 x 78.840 um | `runs/partition_place.rst` |
 | Die outline | about 2:1 | 576.288 x 288.360 um (2.00) | `runs/top_place.rst` |
 | Channels between partitions | at most 12 um | 11.66 um | `runs/top_place.rst` |
@@ -60,29 +59,35 @@ Closed:
   covered at the top, 100% and 100% in the partition, and coverage of both
   levels runs in CI
 - the constraints of both levels in `func` and `shift`
-- the partition to GDS, with its LEF abstract and timing views (one session
-  a corner), its scan shift and four-state reset simulations on the final
-  netlist, and the targets that sign-off does not measure
-- the top through placement and scan stitching, with 32 lockup latches, its
-  scan shift and four-state reset simulations on that netlist, and its bump
-  map for sign-off's IR analysis (`signoff/basanite_xbar.bumps.toml`,
-  written by `flow/basanite_xbar/bumps.tcl`)
+- the partition, signed off (SIGNOFF PASS) on its GDS, with its LEF abstract
+  and timing views (one session a corner), its scan shift and four-state
+  reset simulations on the final netlist, and the targets that sign-off does
+  not measure
+- the top through placement and scan stitching, with 32 lockup latches and a
+  buffer at every port, and its bump map for sign-off's IR analysis
+  (`signoff/basanite_xbar.bumps.toml`, written by
+  `flow/basanite_xbar/bumps.tcl`)
 
 Open (listed with their figures in `signoff/pending` and `runs/`):
-- partition hold at the write table's SRAM data pins (-9.6 ps at FF), whose
-  routed clock buffer clocks it 36 ps after the flip-flops that feed it
-- eight partition ports with no buffer between them and the logic
-- gate-level runs that fail from two of four starts, because an RTL
-  assertion judges state before the registered reset has acted; the RTL
-  freeze waits for that fix
-- the partition's detailed routing time (2 h 55 min), caused by placement
-  packed into dense blocks
-- seven mutants that survive the partition's whole run, and one that
-  survives the top's CI run (`runs/partition_route.rst`)
-- the top's clock trunk (459 to 465 ps to the partition pins, against 300 ps),
-  its routing, GDS and whole sign-off, flat timing, and the IR maps
+- the top's clock trunk (459 to 465 ps to the partition pins in the stopped
+  trials, against 300 ps), which must now also be balanced to the
+  partition's new insertion delay of 285 ps, then the top's routing, GDS and
+  whole sign-off, flat timing and the IR maps
+- the top's scan shift and reset simulations on the netlist with port
+  buffers, which were run only on the earlier one
 - the top's cell count, 84,696 against the specification's limit, and the
   margin in its grant cone (27 to 29 levels)
+- one control mutant that survives the partition's run (95, a redundant
+  `room` term) and one that survives the top's CI draw (`slice_size[1]`
+  while the slice is empty); no test was found that either changes
+- the partition's detailed routing time, two hours at 12 threads
+
+## RTL freeze
+
+The RTL is frozen at commit `706d07d`, whose change to the assertions was
+the last that the sign-off runs called for. From there on, an RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit message.
 
 ## Using the repository
 
@@ -95,9 +100,9 @@ the machine. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make -j4 ci` | the test command, 21 to 29 minutes on this machine: lock, design, bench and mutants on the RTL; line and branch coverage of both levels; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
 | `make xbar_master-place` | partition synthesis, floorplan and placement into `build/xbar_master/` (about ten minutes) |
-| `make THREADS=8 xbar_master-final` | the partition through clock tree, global and detailed routing, fill and GDS (about 3 hours 15 minutes, most of it detailed routing) |
+| `make THREADS=12 xbar_master-final` | the partition through clock tree, global and detailed routing, hold swaps, fill and GDS (about 2 hours 20 minutes, most of it detailed routing) |
 | `make xbar_master-abstract` | the partition's LEF and slow, typical and fast Liberty views |
-| `make basanite_xbar-scan` | the top through placement and scan stitching (about 80 minutes on 6 threads) |
+| `make basanite_xbar-scan` | the top through placement and scan stitching (about 80 minutes on 6 threads, two hours on 3 to 4 beside other runs) |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the project's own checks; it fails until both levels pass |
 | `make check-scan BLOCK=...`, `make check-reset BLOCK=...` | the scan shift and four-state reset simulations of a level's final netlist |
 | `make check-targets`, `make check-flat-timing`, `make check-ir-maps` | the targets that sign-off does not measure, flat timing and the IR maps, on both levels' final databases and sign-off runs |
