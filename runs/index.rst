@@ -162,7 +162,7 @@ detailed routing; the DRC column counts the router's markers.
      - not reported
    * - ``partition_closing``, first whole run
      - ``xbar_master``
-     - ``31270ea``
+     - ``181f12e``
      - GDS from a reordered database
      - +14.0
      - 0
@@ -172,7 +172,7 @@ detailed routing; the DRC column counts the router's markers.
      - 4,547 before fill
    * - ``partition_closing``, SIGNOFF PASS
      - ``xbar_master``
-     - ``31270ea``
+     - ``181f12e``
      - GDS, extracted
      - +14.0 in the flow, +3.8 in sign-off
      - 0

@@ -3,7 +3,7 @@ Partition closing run
 
 Run: ``make THREADS=12 xbar_master-final xbar_master-abstract`` from an
 empty partition folder, with the RTL of commit ``706d07d`` and the flow of
-commit ``31270ea``, then ``signoff run signoff/xbar_master.toml --record``.
+commit ``181f12e``, then ``signoff run signoff/xbar_master.toml --record``.
 The first whole run found three faults of the flow, which were fixed and
 rebuilt from detailed routing on.
 

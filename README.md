@@ -14,7 +14,7 @@ which holds the crossbar spine, the slave ports and the configuration logic.
 ![The top after placement: eight partitions in two rows, the spine's logic between them](runs/pictures/basanite_xbar_place.png)
 
 **Status: the partition is signed off; the top is not.** The partition
-`xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `31270ea`,
+`xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `181f12e`,
 `runs/partition_closing.rst`), routed to GDS with every port buffered and its
 last hold misses repaired by Vt swaps on the routed layout. The top is placed
 and its 16 scan chains are stitched through the partitions; its clock trunk
@@ -27,15 +27,15 @@ other row names its run and commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slave read / write beats per cycle, power virus | at least 4.0 each | 4.000 / 4.000 | bench `workload`, `31270ea` |
-| One master's read / write beats per cycle, slave latency 24 | at least 1.0 each | 1.000 / 1.000 | bench `master_throughput`, `31270ea` |
-| Request latency, master handshake to slave VALID | at most 6 cycles | 6 | bench `latency`, `31270ea` |
-| Single-ID stream of 256-byte bursts | no bound (ordering limit) | 0.473 beats a cycle | bench `single_id`, `31270ea` |
-| Partition setup WNS, SS, 5% OCV, extracted, func | 0 or better | +3.8 ps | `runs/partition_closing.rst`, `31270ea` |
-| Partition hold WNS, FF, extracted, func and shift | 0 or better | +4.0 ps | `runs/partition_closing.rst`, `31270ea` |
-| Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `31270ea` |
-| Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `31270ea` |
-| Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 285.5 ps; within 33.0 ps | `checks/targets.tcl`, `31270ea` |
+| Slave read / write beats per cycle, power virus | at least 4.0 each | 4.000 / 4.000 | bench `workload`, `181f12e` |
+| One master's read / write beats per cycle, slave latency 24 | at least 1.0 each | 1.000 / 1.000 | bench `master_throughput`, `181f12e` |
+| Request latency, master handshake to slave VALID | at most 6 cycles | 6 | bench `latency`, `181f12e` |
+| Single-ID stream of 256-byte bursts | no bound (ordering limit) | 0.473 beats a cycle | bench `single_id`, `181f12e` |
+| Partition setup WNS, SS, 5% OCV, extracted, func | 0 or better | +3.8 ps | `runs/partition_closing.rst`, `181f12e` |
+| Partition hold WNS, FF, extracted, func and shift | 0 or better | +4.0 ps | `runs/partition_closing.rst`, `181f12e` |
+| Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `181f12e` |
+| Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `181f12e` |
+| Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 285.5 ps; within 33.0 ps | `checks/targets.tcl`, `181f12e` |
 | Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -31.7 ps, with every port buffered | `runs/top_scan.rst`, `0c05ea1` |
 | Top clock trunk to the partition pins, SS | at most 300 ps | 459 to 465 ps in a stopped trial (open) | `runs/top_cts.rst`, `5ba91d8` |
 | Partition cells | about 22,000 | 20,227 synthesized (QUEUE_DEPTH 24), 26,281 routed | `runs/queue_depth.rst`, `runs/partition_closing.rst` |
