@@ -86,6 +86,20 @@ if {[file exists $spef]} {
   read_spef $spef
   sta::set_path_divider /
   set parasitics "extracted, $spef"
+
+  # Hold the parasitics to this database
+  # A sign-off run of an older layout leaves a SPEF whose nets only partly match.
+  file mkdir build/checks
+  set annotation build/checks/targets_${block}_annotation.txt
+  tee -quiet -file $annotation {report_parasitic_annotation}
+  set channel [open $annotation r]
+  set partial -1
+  while {[gets $channel line] >= 0} {
+    regexp {^Found (\d+) partially unannotated drivers} $line -> partial
+  }
+  close $channel
+  verdict [expr {$partial == 0}] parasitics "every routed net annotated from $spef" \
+    [expr {$partial < 0 ? "no annotation report" : "$partial drivers partly annotated"}]
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -210,10 +210,11 @@ Size
 The core is sized for 53% utilization, counting cells, taps and macros over the
 core area. The cell area is that of the scan netlist, grown by a repair
 allowance of 12% for the scan enable tree, the clock tree and hold buffers. The
-partition is at 46.7% after placement. The clock tree stage will confirm the
-allowance: a trial with the stock tree gave 183 to 189 ps of skew, because it
-puts the clock gates and SRAMs on a tree of their own, and its hold repair
-took between 1,400 and more than 4,700 buffers. With 1,400 it reached 54.9%.
+partition is at 47.4% after placement and 53.9% when routed, before fill,
+with 650 port buffers and about 3,200 hold buffers. A trial with the stock
+tree gave 183 to 189 ps of skew, because it puts the clock gates and SRAMs on
+a tree of their own, and its hold repair took between 1,400 and more than
+4,700 buffers. With 1,400 it reached 54.9%.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +352,12 @@ The builder balances the ungated registers against its own estimate of the
 gated branches, and its delay buffers put the ungated registers about 18 ps
 after the gated ones at the slow corner. The stage removes those delay buffers
 one at a time, from the root, while the ungated mean stays at least half a
-buffer's delay behind the gated mean. On the partition one buffer goes and the
-two means end 4 ps apart.
+buffer's delay behind the gated mean. In the first routed build one buffer
+went and the two means ended 4 ps apart. In the closing build
+(``runs/partition_closing.rst``) the means came out 4 ps apart at once, no
+buffer went. On the extracted layout the insertion delay is 258 ps at SS and
+146 ps at FF, against 248 and 139 ps before, and the top's trunk is balanced
+to those figures.
 
 The functional constraints are then read again with ``::clock_tree_built``
 set, so that port budgets count from the built tree's mean arrival, and

@@ -42,7 +42,7 @@ Stage by stage
      - -3.1
      - +3.8
      - 26,015
-     - 2,960 hold buffers, insertion 285 ps
+     - 2,960 hold buffers, insertion 285 ps estimated
    * - global route
      - +5.3
      - +3.8
@@ -146,13 +146,14 @@ On the final database and netlist:
    SCAN SHIFT PASS xbar_master: 2 chains (85 s)
    RESET X PASS xbar_master: 13 control outputs known after every reset (24 s)
    PASS  xbar_master    slvt_share       measured 1.1% (280 of 26281 cells)
-   PASS  xbar_master    insertion/clk    measured 285.5 ps over 7067 registers
-   PASS  xbar_master    skew/clk         measured 33.0 ps off at u_write_request.u_order.dest[10][3]
+   PASS  xbar_master    parasitics       measured 0 drivers partly annotated
+   PASS  xbar_master    insertion/clk    measured 258.3 ps over 7067 registers
+   PASS  xbar_master    skew/clk         measured 30.4 ps off at u_read_response.u_beats.entries[1][2]
    FLOORPLAN CHECK PASS (utilization 53.9% before fill, 2 chains of 3534 and 3533)
 
 The floorplan check now follows hold delay cells along a chain, since hold
 repair put one on ``scan_in[1]``, and leaves fill out of the final
-utilization.
+utilization. The targets are read on sign-off's SS parasitics of this run.
 
 Mutants
 -------
@@ -181,8 +182,12 @@ fits the unchanged routing time. The blocks' cause was not found in this run.
 Open
 ----
 
-- The clock insertion delay rose from 248 to 285 ps, because the builder's
-  delay buffers were not trimmed (the free and gated registers came out
-  within 4 ps). The top's trunk budget uses the old figure and must be
-  balanced again on these views.
+- The clock insertion delay rose from 248 to 258 ps at SS (139 to 146 ps at
+  FF), and the builder's delay buffers were not trimmed, since the free and
+  gated registers came out within 4 ps. The top's trunk budget now uses the
+  new figures, but no top tree has been built on these views.
 - Detailed routing still takes two hours.
+- The targets check first read sign-off's SPEF of the previous layout, which
+  matched this one only in part, and reported 285.5 ps of insertion. It now
+  fails unless every routed net is annotated; given the old SPEF it reports
+  23,097 drivers partly annotated and fails.

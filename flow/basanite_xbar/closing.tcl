@@ -30,7 +30,7 @@ set hot_spot_density 0.55
 # Measured by sign-off on the routed and extracted partition. The partition
 # pins are tapped earlier than the top's registers by this much, so that
 # registers on both sides of a partition's edge are clocked together.
-set partition_clock_insertion_ps {slow 248 fast 139}
+set partition_clock_insertion_ps {slow 258 fast 146}
 
 # Longest the trunk may take to the partitions' clock pins at the slow corner
 set trunk_limit_ps 300

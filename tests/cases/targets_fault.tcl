@@ -5,11 +5,12 @@ read_db $::env(ODB)
 set db_block [ord::get_db_block]
 
 # Swap every third logic cell to its SLVT twin, which puts the share over 28%
+# The port buffers are dont-touch and keep their flavour.
 set swapped 0
 set index 0
 foreach inst [$db_block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match TAPCELL* $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base]} {
+  if {[string match TAPCELL* $name] || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base]} {
     continue
   }
   set twin [[ord::get_db] findMaster ${base}SL]

@@ -35,7 +35,7 @@ other row names its run and commit.
 | Partition hold WNS, FF, extracted, func and shift | 0 or better | +4.0 ps | `runs/partition_closing.rst`, `181f12e` |
 | Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `181f12e` |
 | Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `181f12e` |
-| Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 285.5 ps; within 33.0 ps | `checks/targets.tcl`, `181f12e` |
+| Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 258.3 ps; within 30.4 ps | `checks/targets.tcl`, `181f12e` |
 | Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -31.7 ps, with every port buffered | `runs/top_scan.rst`, `0c05ea1` |
 | Top clock trunk to the partition pins, SS | at most 300 ps | 459 to 465 ps in a stopped trial (open) | `runs/top_cts.rst`, `5ba91d8` |
 | Partition cells | about 22,000 | 20,227 synthesized (QUEUE_DEPTH 24), 26,281 routed | `runs/queue_depth.rst`, `runs/partition_closing.rst` |
@@ -71,7 +71,7 @@ Closed:
 Open (listed with their figures in `signoff/pending` and `runs/`):
 - the top's clock trunk (459 to 465 ps to the partition pins in the stopped
   trials, against 300 ps), which must now also be balanced to the
-  partition's new insertion delay of 285 ps, then the top's routing, GDS and
+  partition's new insertion delay of 258 ps, then the top's routing, GDS and
   whole sign-off, flat timing and the IR maps
 - the top's scan shift and reset simulations on the netlist with port
   buffers, which were run only on the earlier one
