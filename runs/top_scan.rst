@@ -101,4 +101,10 @@ and buffers each scan output again once the chains are joined.
      - 7.4%
 
 Setup stays within the -50 ps allowed before the tree. The scan shift and
-reset simulations were not run again on this netlist.
+reset simulations were run again on a netlist written from this
+``3_scan.odb``, with the partitions' closing netlist, and both pass::
+
+   scan shift: every one of 74070 scan flip-flops lies on exactly one chain
+   scan shift: lengths 4629 to 4630, within 10%
+   SCAN SHIFT PASS basanite_xbar: 16 chains (1090 s)
+   RESET X PASS basanite_xbar: 83 control outputs known after every reset (239 s)

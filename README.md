@@ -64,7 +64,8 @@ Closed:
   reset simulations on the final netlist, and the targets that sign-off does
   not measure
 - the top through placement and scan stitching, with 32 lockup latches and a
-  buffer at every port, and its bump map for sign-off's IR analysis
+  buffer at every port, its scan shift and four-state reset simulations on
+  that netlist, and its bump map for sign-off's IR analysis
   (`signoff/basanite_xbar.bumps.toml`, written by
   `flow/basanite_xbar/bumps.tcl`)
 
@@ -73,8 +74,6 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   trials, against 300 ps), which must now also be balanced to the
   partition's new insertion delay of 258 ps, then the top's routing, GDS and
   whole sign-off, flat timing and the IR maps
-- the top's scan shift and reset simulations on the netlist with port
-  buffers, which were run only on the earlier one
 - the top's cell count, 84,696 against the specification's limit, and the
   margin in its grant cone (27 to 29 levels)
 - one control mutant that survives the partition's run (95, a redundant
