@@ -4,7 +4,7 @@ Partition closing run
 Run: ``make THREADS=12 xbar_master-final xbar_master-abstract`` from an
 empty partition folder, with the RTL of commit ``706d07d`` and the flow of
 commit ``181f12e``, then ``signoff run signoff/xbar_master.toml --record``.
-The first whole run found three faults of the flow, which were fixed and
+The first whole run found two faults of the flow, which were fixed and
 rebuilt from detailed routing on.
 
 What changed from the first pass
