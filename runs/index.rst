@@ -140,6 +140,16 @@ detailed routing; the DRC column counts the router's markers.
      - 0
      - 2,065 at 30% of the first pass
      - not reported
+   * - ``top_scan``, two stopped runs (ODB-0362, EST-0104)
+     - ``basanite_xbar``
+     - flow before ``0c05ea1``
+     - scan stitching, stopped
+     - -44.4 at placement
+     - -13,165 at placement
+     - +2.0 at placement (ideal clock)
+     - not routed
+     - not routed
+     - not reported
    * - ``top_scan``, every port buffered
      - ``basanite_xbar``
      - ``0c05ea1``
@@ -159,6 +169,36 @@ detailed routing; the DRC column counts the router's markers.
      - not reached
      - not routed
      - not routed
+     - not reported
+   * - ``partition_closing``, Vt-swap trial on the first pass's layout
+     - ``xbar_master``
+     - ``28f9ac8``
+     - extracted routed layout, swaps by hand
+     - +7.4 after the swaps
+     - 0
+     - +2.2 (from -9.6)
+     - n/a
+     - no routing changed
+     - not reported
+   * - ``partition_closing``, first tree stage, stopped (RSZ-3009)
+     - ``xbar_master``
+     - flow before ``181f12e``
+     - clock tree, stopped in hold repair
+     - not reached
+     - not reached
+     - -70.2 before repair
+     - not routed
+     - not routed
+     - not reported
+   * - ``partition_closing``, gate-level runs of the top's synthesized netlist
+     - ``basanite_xbar``
+     - ``706d07d``
+     - synthesis, 12 of 12 gate-level runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - not reported
    * - ``partition_closing``, first whole run
      - ``xbar_master``

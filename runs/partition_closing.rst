@@ -22,6 +22,22 @@ What changed from the first pass
 - A stage ``5_2_eco`` repairs the last hold misses on the extracted routed
   layout by Vt swaps, which keep every footprint, pin and wire.
 
+Trials and stopped runs
+-----------------------
+
+- The Vt-swap repair was first tried by hand on the first pass's routed
+  database (commit ``28f9ac8``). It made 248 swaps and took hold at FF from
+  -9.6 ps to +2.2 ps, with setup going from +30.7 ps to +7.4 ps. Nothing was
+  rerouted, so the approach replaced the buffer ECO, whose detailed routing
+  had rerouted every net.
+- The first build's tree stage stopped in hold repair with RSZ-3009, where
+  it would have buffered a port net whose only load was a dont-touch port
+  buffer. Hold repair now lifts the mark while it runs.
+- The gate-level runs of the top's synthesized netlist, from three random
+  starts and all ones, were run with ``signoff run --only gatesim`` on the
+  new RTL. All 12 pass, which shows the assertion fix at the top too, where
+  the partition runs as RTL.
+
 Stage by stage
 --------------
 

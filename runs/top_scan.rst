@@ -76,7 +76,10 @@ With every port buffered
 synthesis, floorplan, placement and scan stitching again, now with a buffer
 at every port (3,402 of them) and on the partition's new placement views.
 The stitching removes the buffers between each scan port and its partition
-and buffers each scan output again once the chains are joined.
+and buffers each scan output again once the chains are joined. It stopped
+twice before that worked: once with ODB-0362, because the port buffers it
+removes were dont-touch, and once with EST-0104, because the scan outputs
+were buffered before the parasitics were estimated again.
 
 .. list-table::
    :header-rows: 1

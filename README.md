@@ -97,7 +97,7 @@ the machine. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci` | the test command, 21 to 29 minutes on this machine: lock, design, bench and mutants on the RTL; line and branch coverage of both levels; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
+| `make -j4 ci` | the test command, 19 to 29 minutes on this machine: lock, design, bench and mutants on the RTL; line and branch coverage of both levels; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
 | `make xbar_master-place` | partition synthesis, floorplan and placement into `build/xbar_master/` (about ten minutes) |
 | `make THREADS=12 xbar_master-final` | the partition through clock tree, global and detailed routing, hold swaps, fill and GDS (about 2 hours 20 minutes, most of it detailed routing) |
 | `make xbar_master-abstract` | the partition's LEF and slow, typical and fast Liberty views |
