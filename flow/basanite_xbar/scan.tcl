@@ -401,9 +401,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "Chains stitched, [expr {2 * $chain_count}] lockup latches added, $removed_buffers port buffers removed"
 
-# Repair slew and capacitance on the new links, then legalize
-# No fanout limit is set here. Setup repair in placement leaves a few nets on
-# critical cones above it, and splitting them now cost up to 80 ps of setup.
+# Free the test ports and estimate the new links
 foreach port $flow_free_ports {
   unset_case_analysis [get_ports $port]
 }
@@ -411,15 +409,17 @@ estimate_parasitics -placement
 
 # Buffer each scan output at its port again, as placement did every port
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set bterm [$db_block findBTerm "$chain_out_port\[$chain\]"]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
-  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name scan_out_buffer_$chain \
+  set out_port "$chain_out_port\[$chain\]"
+  set location [lmap coordinate [port_location $out_port] {expr {$coordinate / double($dbu)}}]
+  insert_buffer -buffer_cell $port_buffer -net [[[$db_block findBTerm $out_port] getNet] getName] \
+    -buffer_name scan_out_buffer_$chain \
     -net_name scan_out_buffered_$chain -location $location
   set_dont_touch [get_cells scan_out_buffer_$chain]
 }
 
-# Repair the new links and legalize
+# Repair slew and capacitance on the new links, then legalize
+# No fanout limit is set here. Setup repair in placement leaves a few nets on
+# critical cones above it, and splitting them now cost up to 80 ps of setup.
 repair_design
 detailed_placement
 
