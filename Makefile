@@ -57,6 +57,7 @@ $(1)_SDC_SHIFT ?= constraints/$(1)_shift.sdc
 $(1)_ABSTRACT_SOURCE ?= 6_final
 $(1)_CTS_SOURCE ?= 3_place
 $(1)_ROUTE_SCRIPT ?= flow/lib/detail_route.tcl
+$(1)_ECO_SCRIPT ?= flow/lib/eco.tcl
 $(1)_ENV = BLOCK=$(1) BUILD_DIR=build/$(1) SDC_FUNC=$$($(1)_SDC_FUNC) SDC_SHIFT=$$($(1)_SDC_SHIFT) \
 	ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE)
 
@@ -112,12 +113,12 @@ build/$(1)/5_route.odb: build/$(1)/5_route.key
 
 # Repair the last hold misses on the routed layout by swapping cells between
 # Vt flavours, which keeps every cell's footprint, pins and wires
-build/$(1)/5_2_eco.key: build/$(1)/5_route.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/eco.tcl flow/lib/eco_apply.tcl \
+build/$(1)/5_2_eco.key: build/$(1)/5_route.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl $$($(1)_ECO_SCRIPT) flow/lib/eco_apply.tcl \
 		flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
 	$$(call write_key,$(1) eco)
 
 build/$(1)/5_2_eco.odb: build/$(1)/5_2_eco.key
-	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/eco.tcl,build/$(1)/logs/5_2_eco.log)
+	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_ECO_SCRIPT),build/$(1)/logs/5_2_eco.log)
 	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/eco_apply.tcl,build/$(1)/logs/5_2_eco_apply.log)
 
 build/$(1)/6_final.key: build/$(1)/5_2_eco.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/finish.tcl \
@@ -184,6 +185,7 @@ basanite_xbar_CTS_SOURCE := 3_scan
 
 # The top's detailed routing goes on with the markers that remain
 basanite_xbar_ROUTE_SCRIPT := flow/basanite_xbar/detail_route.tcl
+basanite_xbar_ECO_SCRIPT := flow/basanite_xbar/eco.tcl
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
