@@ -91,6 +91,8 @@ Scripts
      - the top's detailed routing, which counts the markers left and goes on
    * - ``flow/lib/eco.tcl``
      - hold repair on the extracted routed layout by Vt swaps
+   * - ``flow/basanite_xbar/eco.tcl``
+     - the top's hold swaps, with output ports left out and at most 400 swaps
    * - ``flow/lib/finish.tcl``
      - fill, the final database, netlist, constraints and extracted SPEF
    * - ``flow/lib/abstract.tcl``
@@ -401,6 +403,13 @@ flavours of a cell share its footprint and pins, so no wire changes and no
 routing is needed. A swap is undone if it takes setup below the routed
 layout's slack or the 5 ps margin, and the swaps are listed in
 ``reports/5_2_eco_swaps.txt``.
+
+The top uses its own copy (``flow/basanite_xbar/eco.tcl``). An output port
+has no instance to swap, so failing ports are left to their budgets, as in
+the bulk hold rounds. The swaps stop at 400, because every swap times the
+top's setup again and most of its 1,095 failing endpoints miss by more than a
+swap gives. In its first run 402 swaps took hold WNS from -350.4 to -307.9 ps
+in 12 minutes (``runs/top_first_pass.rst``).
 
 The final stage fills every row with ``DECAPx10`` down to ``FILLERxp5`` in
 each Vt flavour, because the placer puts only fillers of a cell's own

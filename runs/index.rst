@@ -530,3 +530,73 @@ detailed routing; the DRC column counts the router's markers.
      - not cleared
      - n/a
      - n/a
+   * - ``top_first_pass``, tree and global route again
+     - ``basanite_xbar``
+     - ``503c5ea``
+     - tree and global route, the recorded figures exactly
+     - -301.0
+     - -138,220
+     - -176.0 (two corners)
+     - 0
+     - n/a
+     - 17,547.6
+   * - ``top_first_pass``, sizing rounds, by hand
+     - ``basanite_xbar``
+     - ``503c5ea``
+     - timing only, placement parasitics, three rounds of size-up
+     - -248.3 before, -243.5 after
+     - -282,409 before, -294,645 after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_first_pass``, ungated request-buffer heads, by hand
+     - ``basanite_xbar``
+     - ``503c5ea``
+     - synthesis only; 1,136 registers with load multiplexers, 86,069 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,124.1 synthesized
+   * - ``top_first_pass``, two-pass placement of the grant cone, by hand
+     - ``basanite_xbar``
+     - ``503c5ea``
+     - placement, ideal clocks; a region for the same registers refused (GPL-0301)
+     - -174.9 (-415.5 before repair)
+     - -304,910
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+   * - ``top_first_pass``, grant cone on one tap, by hand
+     - ``basanite_xbar``
+     - ``503c5ea``
+     - tree and global route; -229.0 after the rounds, then lost at the stage's end
+     - -487.2
+     - -680,150
+     - -224.6 (two corners)
+     - 0
+     - n/a
+     - n/a
+   * - ``top_first_pass``, detailed route with six threads, stopped
+     - ``basanite_xbar``
+     - ``503c5ea``
+     - detailed route, stopped 13 minutes into the second iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,766 after the first iteration
+     - n/a
+   * - ``top_first_pass``
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - detailed route, 402 hold swaps, fill, extraction, GDS
+     - -368.8
+     - -305,984
+     - -172.8 (two corners, extracted)
+     - 0
+     - 0
+     - 78,297.0 with fill

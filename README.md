@@ -16,20 +16,21 @@ which holds the crossbar spine, the slave ports and the configuration logic.
 **Status: the partition is signed off; the top is not.** The partition
 `xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `181f12e`,
 `runs/partition_closing.rst`), routed to GDS with every port buffered and its
-last hold misses repaired by Vt swaps on the routed layout. The top is placed,
-its 16 scan chains are stitched through the partitions, and its clock tree is
-built, with the trunk over its limit. Setup and hold are repaired in bulk
-rounds, and the top is routed globally with no overflow and its clock balanced
-again on the routed clock nets (commit `97f0d17`, `runs/top_route_clock.rst`),
-with setup at -301.0 ps after global routing with both corners loaded, all of
-it in the grant cone. It
-is not routed in detail: a first detailed-route trial left 55,219 markers
-after two hours (`runs/top_route.rst`). Both levels were last built from an
-empty build folder at commits `9a620b8` to `97f0d17`, with the same figures
-as the earlier runs and the partition's whole sign-off passing again.
-The RTL is frozen at commit `706d07d`. Bench figures come from the partition's
-whole sign-off run, which runs the top's bench with the partition in it; each
-other row names its run and commit.
+last hold misses repaired by Vt swaps on the routed layout. The top
+`basanite_xbar` reached GDS for the first time at commit `d0b34ea`
+(`runs/top_first_pass.rst`): its detailed routing ended with no marker after
+nine iterations, 402 hold swaps were made on the routed layout, and the
+final layout was extracted and streamed with the partitions' GDS. Its timing
+is not met: setup is -368.8 ps at SS, every failing path in the grant cone,
+and hold -116.0 ps at FF, mostly at the configuration block's scan inputs.
+A whole sign-off run was started on that GDS. The checks that had reported
+when this was written are recorded in `runs/top_first_pass.rst`, and their
+misses are listed in `signoff/pending`. LVS, the routing check and the timing
+audits (clocks, SDC, constrained paths, exceptions) had not reported, so the
+top has no sign-off verdict yet. The RTL is frozen at commit
+`706d07d`. Bench figures come from the partition's whole sign-off run, which
+runs the top's bench with the partition in it; each other row names its run
+and commit.
 
 ## Targets and results
 
@@ -50,16 +51,20 @@ other row names its run and commit.
 | Top setup and hold after the tree and its bulk repair, one corner a session | none (routing follows) | setup -185.7 ps (TNS -39,776 ps), hold -81.7 ps at FF, -106.2 ps at SS on `cfg_clk` | `runs/top_repair.rst`, `5f88c66` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
-| Top detailed route, trial on the `b69a8bb` global route | no markers | 55,219 after the first of 64 iterations (2 h 1 min), stopped | `runs/top_route.rst`, `b69a8bb` |
+| Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 19 min at 12 threads; 59,773 after the first) | `runs/top_first_pass.rst`, `de66bad` |
+| Top setup WNS, SS, 5% OCV, extracted, func | 0 or better | -368.8 ps (TNS -305,984 ps), all in the grant cone; -93.5 ps at TT | `runs/top_first_pass.rst`, `d0b34ea` |
+| Top hold WNS, extracted, func | 0 or better | -116.0 ps at FF on 1,816 endpoints, -107.6 ps at SS | `runs/top_first_pass.rst`, `d0b34ea` |
+| Top clock insertion and skew, SS, final database | at most 586 ps; every register within 50 ps of the mean | 843.2 ps; 645.1 to 971.2 ps (over) | `checks/targets.tcl`, `d0b34ea` |
 | Partition cells | about 22,000 | 20,227 synthesized (QUEUE_DEPTH 24), 26,281 routed | `runs/queue_depth.rst`, `runs/partition_closing.rst` |
-| Top cells, its own | about 20,000 (limit 40,000, synthesis at most 60,000) | 84,696 (over) | `runs/top_place.rst` |
-| SLVT share | at most 28% | 1.1% partition routed, 17.1% top after global route | `runs/partition_closing.rst`, `runs/top_route_clock.rst` |
+| Top cells, its own | about 20,000 (limit 40,000, synthesis at most 60,000) | 84,696 synthesized, 78,637 in the final netlist with buffers and ties aside (over) | `runs/top_place.rst`, `runs/top_first_pass.rst` |
+| SLVT share | at most 28% | 1.1% partition routed, 16.9% top routed (fill aside) | `runs/partition_closing.rst`, `checks/targets.tcl` at `d0b34ea` |
 | Partition utilization | 53% | 53.9% routed, before fill | `runs/partition_closing.rst` |
 | Partition outline | from 53% utilization | 130.032 x 78.840 um | `runs/partition_place.rst` |
 | Die outline | about 2:1 | 576.288 x 288.360 um (2.00) | `runs/top_place.rst` |
 | Channels between partitions | at most 12 um | 11.66 um | `runs/top_place.rst` |
-| Scan chains, balanced within 10% | partition 2, top 16 | 3,534 / 3,533; 4,629 to 4,630 | `runs/partition_place.rst`, `runs/top_scan.rst` |
-| Top timing, IR drop, DRC and LVS | sign-off pass | not routed in detail (open) | open |
+| Scan chains, balanced within 10% | partition 2, top 16 | 3,534 / 3,533; 4,629 to 4,630, shifted on both final netlists | `runs/partition_place.rst`, `runs/top_scan.rst`, `runs/top_first_pass.rst` |
+| Top static IR drop at virus power | at most 1.6% a rail | VDD 0.95%, VSS 0.86% (6.7 and 6.0 mV at 0.7 V) | top sign-off, `d0b34ea` |
+| Top DRC, LVS | no class beyond a stock block's; clean | DRC pass on 337 of 1,682 windows; LVS not reported yet (open) | top sign-off, `d0b34ea` |
 
 ## What is closed and what is open
 
@@ -77,10 +82,12 @@ Closed:
   reset simulations on the final netlist, and the targets that sign-off does
   not measure
 - the top through placement and scan stitching, with 32 lockup latches and a
-  buffer at every port, its scan shift and four-state reset simulations on
-  that netlist, and its bump map for sign-off's IR analysis
+  buffer at every port, and its bump map for sign-off's IR analysis
   (`signoff/basanite_xbar.bumps.toml`, written by
   `flow/basanite_xbar/bumps.tcl`)
+- the top's detailed routing with no marker, and its GDS (commit `d0b34ea`);
+  its scan shift simulation through all 16 chains and its four-state reset
+  simulation (83 control outputs) pass on the final netlist
 - the two control mutants that no bench run catches (95 and `slice_size[1]`),
   both proved unable to change a port of the partition
   (`make check-mutant-proofs`, `runs/mutant_proofs.rst`); the proof of 95
@@ -90,18 +97,28 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
 - the top's clock trunk, 357 to 387 ps to the partition pins against 300 ps;
   from a root at the west end with wires estimated on M5 the limit can't be
   met
-- the top's timing: after the tree and the bulk rounds setup is -185.7 ps
-  (worst at clock gates' enables, whose gates stand above their registers'
-  trees) and hold -81.7 ps at FF, read one corner at a time
-  (`runs/top_repair.rst`); after global routing, with the clock balanced on
-  the routed wires, setup is -301.0 ps, every failing path in the grant cone,
-  whose data path alone takes 874 ps on routed wires
-  (`runs/top_route_clock.rst`). A shallower grant cone, placement that keeps
-  it together, or clock gates with shallower trees are the next steps. A
-  session at SS alone, which routed the layout globally again from the start,
-  read setup at -617.8 ps on its own route, and a fresh route of the repaired
-  layout was still removing overflow after 25 minutes; that difference is not
-  explained
+- the top's timing: on the extracted final layout setup is -368.8 ps at SS,
+  every failing path in the grant cone, whose data path takes about 874 ps
+  with about 300 ps of it in wires and repeaters, because the placer spreads
+  the request buffers' heads over 275 um of the spine
+  (`runs/top_first_pass.rst`). Four trials against the cone were not kept:
+  sizing rounds, load multiplexers in place of the heads' clock gates, a
+  two-pass placement that draws the cone's registers together, and clocking
+  them all from one tap, which gained 39.5 ps in the global-route rounds and
+  then lost it at the stage's end for reasons not yet read. A session at SS
+  alone on a fresh global route read -617.8 ps, which was not explained
+  before the layout was extracted (`runs/top_route_clock.rst`)
+- hold at the top: -116.0 ps at FF on 1,816 endpoints, most of them the
+  configuration block's scan inputs, which a Vt swap cannot mend; the top's
+  ECO stops at 400 swaps and leaves output ports to their budgets
+- the top's clock targets on the final database: insertion 843.2 ps against
+  586 ps, registers from 645.1 to 971.2 ps, a partition pin 175 ps off the
+  mean (`checks/targets.tcl`)
+- slew over 320 ps at 228 pins and 15 scan inputs without a port buffer,
+  since the scan stage wires them to lockup latches
+- equivalence and the RTL check read the 16 partition scan inputs that the
+  scan stage rewires as differences, because sign-off's `[[inserted]]` names
+  only ports; this is a `tool:` row, and the scan shift simulation stands in
 - hold on `cfg_clk` paths (115 endpoints down to -106.2 ps at SS) and on the
   endpoints whose setup slack held their hold cells short: the flow's
   two-corner sessions misread the generated clock, so these need sessions of
@@ -114,14 +131,17 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
 - OpenROAD's own repair on the top: with the clocks propagated, reconvergence
   pessimism removal gives each register clock pin its own clock record, and a
   full timing takes 75 to 97 s, so the top uses bulk rounds instead
-- the top's detailed routing: the trial's first iteration left 55,219
-  markers, three fifths of them on M2, after two hours; then GDS, whole
-  sign-off, flat timing and the IR maps
-- the top's cell count, 84,696 against the specification's limit, and the
-  margin in its grant cone (27 to 29 levels)
-- the partition's detailed routing time, an hour at 12 threads in the latest run
+- the top's flat timing and IR maps, which need its whole sign-off run in
+  the build folder that `make signoff` uses
+- the top's cell count, 84,696 synthesized and 78,637 in the final netlist
+  with buffers and ties aside, against the specification's limit of 60,000
+- the partition's detailed routing time, an hour at 12 threads in the latest
+  run, and the top's, 2 h 19 min at 12 threads
 
 Weaknesses found by reasoning and not checked:
+- the top's detailed-route stage writes its database whatever markers are
+  left, so a later run can reach GDS with markers; they are counted in the
+  stage's log and judged by sign-off's routing and DRC checks
 - the spine resets from the top's reset register and each partition one
   cycle later, so a core reset of a single cycle might leave an AW in the
   spine's buffer whose credit the partition has already reset; the
@@ -148,7 +168,8 @@ the machine. `make model` also needs Debian's `rumur`.
 | `make THREADS=12 xbar_master-final` | the partition through clock tree, global and detailed routing, hold swaps, fill and GDS (65 minutes in the latest run, 2 hours 20 minutes on an earlier machine, most of it detailed routing) |
 | `make xbar_master-abstract` | the partition's LEF and slow, typical and fast Liberty views |
 | `make basanite_xbar-scan` | the top through placement and scan stitching (56 minutes on 3 threads in the latest run, beside the partition's routing) |
-| `make THREADS=8 basanite_xbar-grt` | the top's clock tree and global route, each with its bulk repair rounds (22 and 28 minutes in the latest run) |
+| `make THREADS=8 basanite_xbar-grt` | the top's clock tree and global route, each with its bulk repair rounds (22 and 24 minutes in the latest run) |
+| `make THREADS=12 basanite_xbar-final` | the top's detailed routing, hold swaps, fill, extraction and GDS (2 h 19 min, 12 minutes, 3 minutes and 20 s in the latest run) |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the project's own checks; it fails until both levels pass |
 | `make check-scan BLOCK=...`, `make check-reset BLOCK=...` | the scan shift and four-state reset simulations of a level's final netlist |
 | `make check-targets`, `make check-flat-timing`, `make check-ir-maps` | the targets that sign-off does not measure, flat timing and the IR maps, on both levels' final databases and sign-off runs |
