@@ -600,3 +600,13 @@ detailed routing; the DRC column counts the router's markers.
      - 0
      - 0
      - 78,297.0 with fill
+   * - ``top_first_pass``, whole sign-off run, no verdict in the session
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - sign-off's own timing on the extracted layout; LVS, routing and timing audits not reported
+     - -368.8
+     - 295.1 ns over 2,634 endpoints
+     - -116.0 (FF)
+     - n/a
+     - pass on 337 of 1,682 windows
+     - n/a

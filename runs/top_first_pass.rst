@@ -1,18 +1,18 @@
-Top first pass toward GDS
-=========================
+Top first pass to GDS
+=====================
 
-This record takes the top from its global route toward detailed routing and
-GDS, with timing still short in the grant cone, and records three trials
-against that cone. Every run here is on the machine of
-``runs/top_route_clock.rst``.
+This record takes the top from its global route through detailed routing to
+GDS, with timing still short in the grant cone, and records four trials
+against that cone and the sign-off run on the first GDS. Every run here is on
+the machine of ``runs/top_route_clock.rst``.
 
 Tree and global route again
 ---------------------------
 
 Commit ``503c5ea`` moved the padding loop shared by the tree and the
 routed-clock balance into one procedure, so ``make THREADS=8
-basanite_xbar-final`` ran both top stages again. They took 1,301 s and about
-1,150 s and gave the recorded figures exactly:
+basanite_xbar-final`` ran both top stages again. They took 1,301 s and
+1,463 s and gave the recorded figures exactly:
 
 ::
 
@@ -261,7 +261,7 @@ in the session.
 
 The checks still running when this record was written were LVS, the routing
 check, and the timing audits behind ``clocks``, ``sdc``, ``constrained`` and
-``exceptions``. The audits had run for over 40 minutes in one thread each, with
+``exceptions``. The audits had run for over 55 minutes in one thread each, with
 the top's clocks propagated. ``levels`` and ``record`` come last, so the run
 gave no verdict. The project's flat timing and IR maps read the top's
 ``report.json``, which had not been written yet, so neither was run on the top.
