@@ -238,7 +238,7 @@ in the session.
      - passes, but fails on its pending row, which had to go
      - the bench passes on the synthesized and the final netlist
    * - structure, crossings, placement, macros, grid, antenna, power, ir,
-       corners, parasitics, drc
+       corners, parasitics, drc, lvs
      - pass, but fail on their pending rows
      - static IR drop 6.7 mV (0.95%) on VDD and 6.0 mV (0.86%) on VSS at 0.7 V, against at most 1.6%; the deck ran
        on 337 of 1,682 windows and judged nothing beyond the 15 rules that
@@ -258,13 +258,19 @@ in the session.
      - open
      - setup -368.8 ps at SS (2,634 of 37,811 endpoints) and -93.5 ps at TT;
        hold -116.0 ps at FF (1,816 endpoints) and -107.6 ps at SS
+   * - clocks, sdc, constrained, exceptions
+     - open, cut off
+     - the timing audit did not finish in 60 minutes
 
-The checks still running when this record was written were LVS, the routing
-check, and the timing audits behind ``clocks``, ``sdc``, ``constrained`` and
-``exceptions``. The audits had run for over 55 minutes in one thread each, with
-the top's clocks propagated. ``levels`` and ``record`` come last, so the run
-gave no verdict. The project's flat timing and IR maps read the top's
-``report.json``, which had not been written yet, so neither was run on the top.
+LVS passed later in the run (4,641 s): the kit has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins, and only the pending row
+failed. The timing audits behind ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` ran single-threaded with the top's clocks propagated, did not
+finish within the 60 minutes that ``patience = 3`` allows, and were cut off.
+The routing check, ``levels`` and ``record`` had not reported when this
+record was written, so the run gave no verdict. The project's flat timing
+and IR maps read the top's ``report.json``, which had not been written, so
+neither was run on the top.
 
 Not done
 --------

@@ -25,9 +25,9 @@ is not met: setup is -368.8 ps at SS, every failing path in the grant cone,
 and hold -116.0 ps at FF, mostly at the configuration block's scan inputs.
 A whole sign-off run was started on that GDS. The checks that had reported
 when this was written are recorded in `runs/top_first_pass.rst`, and their
-misses are listed in `signoff/pending`. LVS, the routing check and the timing
-audits (clocks, SDC, constrained paths, exceptions) had not reported, so the
-top has no sign-off verdict yet. The RTL is frozen at commit
+misses are listed in `signoff/pending`. Its timing audits (clocks, SDC,
+constrained paths, exceptions) were cut off after 60 minutes, and the routing
+check had not reported, so the top has no sign-off verdict yet. The RTL is frozen at commit
 `706d07d`. Bench figures come from the partition's whole sign-off run, which
 runs the top's bench with the partition in it; each other row names its run
 and commit.
@@ -64,7 +64,7 @@ and commit.
 | Channels between partitions | at most 12 um | 11.66 um | `runs/top_place.rst` |
 | Scan chains, balanced within 10% | partition 2, top 16 | 3,534 / 3,533; 4,629 to 4,630, shifted on both final netlists | `runs/partition_place.rst`, `runs/top_scan.rst`, `runs/top_first_pass.rst` |
 | Top static IR drop at virus power | at most 1.6% a rail | VDD 0.95%, VSS 0.86% (6.7 and 6.0 mV at 0.7 V) | top sign-off, `d0b34ea` |
-| Top DRC, LVS | no class beyond a stock block's; clean | DRC pass on 337 of 1,682 windows; LVS not reported yet (open) | top sign-off, `d0b34ea` |
+| Top DRC, LVS | no class beyond a stock block's; clean | DRC pass on 337 of 1,682 windows; LVS pass (metal traced to the cells' pins) | top sign-off, `d0b34ea` |
 
 ## What is closed and what is open
 
