@@ -610,3 +610,33 @@ detailed routing; the DRC column counts the router's markers.
      - n/a
      - pass on 337 of 1,682 windows
      - n/a
+   * - ``top_first_pass``, shared hold ECO on the routed top, failed
+     - ``basanite_xbar``
+     - ``de66bad``
+     - hold ECO, stopped at a failing output port (``eco.tcl`` line 195)
+     - -368.8
+     - n/a
+     - -350.4 (two corners, extracted)
+     - 0
+     - 0
+     - n/a
+   * - ``top_first_pass``, equivalence with the partitions' scan inputs as inserted, by hand
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - ``--only equiv,rtl``; ERROR, ``[[inserted]]`` ports match no port of the final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_first_pass``, sign-off ``--only timing,layout``
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - SIGNOFF FAIL on pending rows and slack; routing passes; IR maps and flat timing from it
+     - -368.8
+     - 295.1 ns over 2,634 endpoints
+     - -116.0 (FF)
+     - n/a
+     - n/a
+     - 17,548

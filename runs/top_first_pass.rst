@@ -267,10 +267,48 @@ metal and vias were traced to the cells' pins, and only the pending row
 failed. The timing audits behind ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` ran single-threaded with the top's clocks propagated, did not
 finish within the 60 minutes that ``patience = 3`` allows, and were cut off.
-The routing check, ``levels`` and ``record`` had not reported when this
-record was written, so the run gave no verdict. The project's flat timing
-and IR maps read the top's ``report.json``, which had not been written, so
-neither was run on the top.
+The whole run had not reported ``routing``, ``levels`` or ``record`` when
+this record was written, so it gave no verdict.
+
+The ``--only timing,layout`` run ended with SIGNOFF FAIL in 5,213 s. Its
+routing check passed but for its pending row (six of seven items), and its
+``report.json`` names commit ``a40a889``, the repository's commit when it
+ended; the layout is ``d0b34ea``'s, and the later commits changed only
+records. The project's IR maps and flat timing were run on that run's
+folder.
+
+``make check-ir-maps`` drew both rails, with the worst drop of 6.683 mV at a
+placement buffer in the spine's logic and 6.004 mV on VSS at a trunk split:
+
+.. image:: pictures/basanite_xbar_VDD_ir.png
+
+.. image:: pictures/basanite_xbar_VSS_ir.png
+
+``make check-flat-timing`` timed both levels' final netlists with each
+instance's SPEF, and fails on the negative slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS flat, top's run (ps)
+     - Hold WNS flat, top's run (ps)
+   * - func, SS
+     - -368.8, -368.8
+     - -104.3, -107.6
+   * - func, FF
+     - +26.7, +26.7
+     - -116.0, -116.0
+   * - shift, SS
+     - +3,835.4, +4,297.2
+     - -104.3, -110.6
+   * - shift, FF
+     - +4,573.4, +4,584.8
+     - -116.0, -116.0
+
+Flat hold TNS at FF is about 16 ns worse than the top's run reads through
+the partition's timing model, and in shift at SS flat setup is 461.9 ps below
+the top's, both with ample margin.
 
 Not done
 --------

@@ -26,8 +26,9 @@ and hold -116.0 ps at FF, mostly at the configuration block's scan inputs.
 A whole sign-off run was started on that GDS. The checks that had reported
 when this was written are recorded in `runs/top_first_pass.rst`, and their
 misses are listed in `signoff/pending`. Its timing audits (clocks, SDC,
-constrained paths, exceptions) were cut off after 60 minutes, and the routing
-check had not reported, so the top has no sign-off verdict yet. The RTL is frozen at commit
+constrained paths, exceptions) were cut off after 60 minutes, so the top has
+no sign-off verdict yet; a timing and layout run of its own passed the
+routing check, and the IR maps and flat timing were drawn from it. The RTL is frozen at commit
 `706d07d`. Bench figures come from the partition's whole sign-off run, which
 runs the top's bench with the partition in it; each other row names its run
 and commit.
@@ -131,8 +132,8 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
 - OpenROAD's own repair on the top: with the clocks propagated, reconvergence
   pessimism removal gives each register clock pin its own clock record, and a
   full timing takes 75 to 97 s, so the top uses bulk rounds instead
-- the top's flat timing and IR maps, which need its whole sign-off run in
-  the build folder that `make signoff` uses
+- the top's flat timing, which agrees with the top's own run at SS in func
+  (setup -368.8 ps both) and fails on that slack (`runs/top_first_pass.rst`)
 - the top's cell count, 84,696 synthesized and 78,637 in the final netlist
   with buffers and ties aside, against the specification's limit of 60,000
 - the partition's detailed routing time, an hour at 12 threads in the latest
