@@ -113,7 +113,8 @@ build/$(1)/5_route.odb: build/$(1)/5_route.key
 
 # Repair the last hold misses on the routed layout by swapping cells between
 # Vt flavours, which keeps every cell's footprint, pins and wires
-build/$(1)/5_2_eco.key: build/$(1)/5_route.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl $$($(1)_ECO_SCRIPT) flow/lib/eco_apply.tcl \
+build/$(1)/5_2_eco.key: build/$(1)/5_route.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/eco.tcl \
+		$$(wildcard flow/$(1)/eco.tcl) flow/lib/eco_apply.tcl \
 		flow/lib/procs.tcl flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
 	$$(call write_key,$(1) eco)
 

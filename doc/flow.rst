@@ -92,7 +92,7 @@ Scripts
    * - ``flow/lib/eco.tcl``
      - hold repair on the extracted routed layout by Vt swaps
    * - ``flow/basanite_xbar/eco.tcl``
-     - the top's hold swaps, with output ports left out and at most 400 swaps
+     - the top's settings for the hold swaps: output ports left out, at most 400 swaps
    * - ``flow/lib/finish.tcl``
      - fill, the final database, netlist, constraints and extracted SPEF
    * - ``flow/lib/abstract.tcl``
@@ -404,9 +404,10 @@ routing is needed. A swap is undone if it takes setup below the routed
 layout's slack or the 5 ps margin, and the swaps are listed in
 ``reports/5_2_eco_swaps.txt``.
 
-The top uses its own copy (``flow/basanite_xbar/eco.tcl``). An output port
-has no instance to swap, so failing ports are left to their budgets, as in
-the bulk hold rounds. The swaps stop at 400, because every swap times the
+The top runs the same script through ``flow/basanite_xbar/eco.tcl``, which
+sets ``eco_skip_ports`` and ``eco_swap_limit`` first. An output port has no
+instance to swap, so failing ports are left to their budgets, as in the bulk
+hold rounds. The swaps stop at 400, because every swap times the
 top's setup again and most of its 1,095 failing endpoints miss by more than a
 swap gives. In its first run 402 swaps took hold WNS from -350.4 to -307.9 ps
 in 12 minutes (``runs/top_first_pass.rst``).

@@ -5,6 +5,17 @@
 # and flow/lib/eco_apply.tcl applies them to the routed database as it was.
 source flow/lib/setup.tcl
 source flow/$block/closing.tcl
+
+# A level's own ECO script may leave output ports out and cap the swaps
+# An output port has no instance to swap, so the cap and the skip are the
+# top's (flow/basanite_xbar/eco.tcl).
+if {![info exists eco_skip_ports]} {
+  set eco_skip_ports 0
+}
+if {![info exists eco_swap_limit]} {
+  set eco_swap_limit -1
+}
+
 load_stage $build_dir/5_route.odb
 set db_block [ord::get_db_block]
 set reports $build_dir/reports
@@ -151,6 +162,9 @@ for {set round 0} {$round < 4} {incr round} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+    if {$eco_skip_ports && [get_property [get_property $path_end endpoint] is_port]} {
+      continue
+    }
     lappend failing [list [get_full_name [$path_end pin]] [macro_clock_buffer $path_end] \
       [data_path_cells $path_end]]
   }
@@ -158,6 +172,9 @@ for {set round 0} {$round < 4} {incr round} {
   set moved 0
   foreach entry $failing {
     lassign $entry pin_name buffer cells
+    if {$eco_swap_limit >= 0 && [llength $swaps] >= $eco_swap_limit} {
+      break
+    }
 
     # Speed up the macro's own clock buffer first, since it serves all its pins
     if {$buffer ne "" && ![dict exists $tried $buffer]} {
@@ -189,7 +206,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
   }
-  if {$moved == 0} {
+  if {$moved == 0 || ($eco_swap_limit >= 0 && [llength $swaps] >= $eco_swap_limit)} {
     break
   }
 }
