@@ -248,12 +248,14 @@ basanite_xbar-bumps-check: build/basanite_xbar/bumps.toml
 
 # Sign-off of both levels, from the sources to GDS, with the project's own checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
+# The two levels' runs go side by side, since the top's single-threaded timing
+# audits take hours.
 SIGNOFF_THREADS ?= 8
 .PHONY: signoff $(foreach block,$(BLOCKS),signoff-run-$(block))
 
 signoff:
 	@status=0; \
-	for block in $(BLOCKS); do $(MAKE) --no-print-directory signoff-run-$$block || status=1; done; \
+	$(MAKE) --no-print-directory -k -j2 $(foreach block,$(BLOCKS),signoff-run-$(block)) || status=1; \
 	for block in $(BLOCKS); do \
 	  $(MAKE) --no-print-directory check-scan BLOCK=$$block || status=1; \
 	  $(MAKE) --no-print-directory check-reset BLOCK=$$block || status=1; \

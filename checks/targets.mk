@@ -29,7 +29,8 @@ check-targets:
 	@mkdir -p build/checks
 	@status=0; for block in xbar_master basanite_xbar; do \
 	  echo "targets: $$block"; \
-	  BLOCK=$$block ODB=build/$$block/$(TARGETS_STAGE).odb $(OPENROAD) -no_init -exit checks/targets.tcl \
+	  BLOCK=$$block ODB=build/$$block/$(TARGETS_STAGE).odb SPEF=$(SIGNOFF_OUT)/$$block/parasitics/SS.spef \
+	    $(OPENROAD) -no_init -exit checks/targets.tcl \
 	    > build/checks/targets_$$block.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|see|TARGETS)' build/checks/targets_$$block.log || status=1; \
 	done; exit $$status

@@ -1,6 +1,9 @@
 include = ["signoff/basanite_xbar.limits.toml", "signoff/basanite_xbar.bumps.toml"]
 design = "design.json"
 
+# The single-threaded timing audit takes about 4 s a port on the routed top, which has 3,425 ports
+patience = 16
+
 [files]
 synth = "build/basanite_xbar/1_synth.v"
 odb = "build/basanite_xbar/6_final.odb"
@@ -38,7 +41,7 @@ reason = "configuration registers are 32-bit words, so the two low address bits 
 
 # Chains stitched after placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_master*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan stage rewires scan_in and scan_out from the partitions to the top's own chains after placement, and they only shift while scan_en is 1"
+reason = "the scan stage rewires scan_in and scan_out from the partitions to the top's own chains after placement, and each partition's scan_in then comes from a lockup latch in place of the port; all of them only shift while scan_en is 1, and each partition's scan_in reaches nothing but its first scan flip-flop's SI, which scan_en at 0 deselects"
