@@ -251,6 +251,8 @@ basanite_xbar-bumps-check: build/basanite_xbar/bumps.toml
 # The two levels' runs go side by side, since the top's single-threaded timing
 # audits take hours.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_RECORD ?=
+basanite_xbar_SIGNOFF_ARGS = -D signoff_out=$(SIGNOFF_OUT)
 .PHONY: signoff $(foreach block,$(BLOCKS),signoff-run-$(block))
 
 signoff:
@@ -268,6 +270,7 @@ signoff:
 $(foreach block,$(BLOCKS),signoff-run-$(block)): signoff-run-%: build/%/6_final.odb build/%/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff run signoff/$*.toml -> $(SIGNOFF_OUT)/$*"
-	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1 || true
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $($*_SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$* \
+	  > $(SIGNOFF_OUT)/$*.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$*.log || true
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$*.log

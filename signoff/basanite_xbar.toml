@@ -4,6 +4,10 @@ design = "design.json"
 # The single-threaded timing audit takes about 4 s a port on the routed top, which has 3,425 ports
 patience = 16
 
+# Folder of the sign-off runs, where the partition's own run is read
+[vars]
+signoff_out = "build/signoff"
+
 [files]
 synth = "build/basanite_xbar/1_synth.v"
 odb = "build/basanite_xbar/6_final.odb"
@@ -23,6 +27,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "xbar_master"
+report = "$signoff_out/xbar_master/report.json"
 lef = "build/xbar_master/xbar_master.lef"
 gds = "build/xbar_master/6_final.gds"
 lib = { slow = "build/xbar_master/xbar_master_slow.lib", typical = "build/xbar_master/xbar_master_typical.lib", fast = "build/xbar_master/xbar_master_fast.lib" }
