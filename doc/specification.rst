@@ -257,6 +257,15 @@ cycle, so a head can be granted in its first cycle. Loading the masks as
 plain registers and applying that cycle's events only from the next cycle
 deadlocks or loses a read, as the grant model shows.
 
+The RTL forms these masks one cycle early. In the cycle before a head loads,
+its buffer offers the entry that will load, and the masks are formed from
+that entry against the heads and tracker entries as they will stand after the
+edge: a head that loads at the same edge is compared as its offered entry, a
+read granted at that edge is taken as the tracker entry that it takes, and an
+entry freed at that edge is left out. The mask registers therefore hold, in a
+head's first cycle, the masks that the rules above record in that cycle, and
+the grant cycle starts from them with no compare ahead of the arbiters.
+
 A write therefore waits for every matching read that reached a head before it,
 or with it, until that read's last beat has returned. A read waits for every
 matching write that reached a head before it, until that write is granted.
@@ -292,11 +301,13 @@ cycles with no contention. Cycle 0 is the cycle of the master handshake.
        request register at the crossbar edge, or into the queue
    * - 2
      - spine
-     - transport into the master's request buffer at the spine centre
+     - transport into the master's request buffer at the spine centre; wait
+       masks of the entry that loads into the head
    * - 3
      - spine centre
-     - wait masks and round-robin grant for each slave; grant register;
-       tracker update; buffer pop into the master's issue register
+     - eligibility from the mask registers and round-robin grant for each
+       slave; grant register; tracker update; buffer pop into the master's
+       issue register
    * - 4
      - spine centre
      - payload multiplexer by registered grant; crossbar output register
@@ -1111,14 +1122,15 @@ request pipeline (see Request pipeline).
      - about 60 um
      - 0.80 ns
    * - 2
-     - request register to its request buffer at the centre
+     - request register to its request buffer at the centre, through the
+       compares to the mask registers
      - up to 340 um
-     - 0.51 ns
+     - 0.71 ns
    * - 3
-     - buffer heads, masks and round robin to the grant, tracker and issue
+     - mask registers and round robin to the grant, tracker, issue and mask
        registers
      - inside the centre band
-     - 0.75 ns
+     - 0.60 ns
    * - 4
      - issue registers through the payload multiplexer to the output register
      - up to 100 um
@@ -1143,19 +1155,23 @@ the checks, the ordering decision and the choice between bypass and queue
 wait for the SRAM.
 
 The grant cycle (3) fits because every input is a register inside the centre
-band: the buffer heads with their masks and first-cycle flags, the tracker
-entries and the credit counts. No wire leaves the band. The path compares
-each AW head with the eight tracker entries of its slave and with the eight
-AR heads (34 to 38 bits, about five levels), forms the masks and eligibility
-(three levels), runs the round robin over eight heads (five levels), and
-fans the grant out to the pop, the issue register and the tracker write
-(four to six levels). About 19 levels come to 0.75 ns with RVT cells. LVT
-cells, which the Vt mix leaves free, take about a fifth off the logic.
+band: the buffer heads, their mask registers, the tracker entries and the
+credit counts. No wire leaves the band. The path forms eligibility from the
+masks (three levels), runs the round robin over eight heads (five levels),
+fans the grant out to the pop, the issue register and the tracker write (four
+to six levels), and selects the next masks by the pop (one level). About 15
+levels come to 0.6 ns with RVT cells. The compares of each offered entry with
+the eight tracker entries of its slave and with the heads and offered entries
+of the other kind (34 to 38 bits, about five levels) run in cycle 2 instead.
+On the first layout, with the compares in the grant cycle, that cycle took
+about 23 levels and missed setup by 369 ps at SS.
 
-The transport cycles (2 and 5) fit because they carry no logic. Each is a
+The transport cycles (2 and 5) fit because they carry little logic. Each is a
 repeated wire of at most 340 um between two registers, which takes about
-0.34 ns, so about half the cycle is left for skew between a partition and the
-top and for detours around the hot spot.
+0.34 ns. Cycle 2 adds the mask compares of the entry that the request buffer
+offers, about 0.2 ns, and cycle 5 carries none, so a third to a half of the
+cycle is left for skew between a partition and the top and for detours around
+the hot spot.
 
 The R and B return is the tightest estimate. It is outside the six-cycle
 latency, but the R arbitration at the east end and a wire to the far end of

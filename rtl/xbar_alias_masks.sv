@@ -6,17 +6,26 @@ module xbar_alias_masks import basanite_pkg::*; #(
   input  logic                                                         clk,
   input  logic                                                         rst_n,
   input  logic [NUM_MASTERS-1:0]                                       ar_valid,
-  input  logic [NUM_MASTERS-1:0]                                       ar_first,
   input  logic [NUM_MASTERS-1:0][LINE_BITS-1:0]                        ar_line,
   input  logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]                       ar_slave,
   input  logic [NUM_MASTERS-1:0][GROUP_BITS-1:0]                       ar_group,
   input  logic [NUM_MASTERS-1:0][WINDOW_BITS-1:0]                      ar_window,
+  input  logic [NUM_MASTERS-1:0]                                       ar_load,
+  input  logic [NUM_MASTERS-1:0]                                       ar_next_valid,
+  input  logic [NUM_MASTERS-1:0][LINE_BITS-1:0]                        ar_next_line,
+  input  logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]                       ar_next_slave,
+  input  logic [NUM_MASTERS-1:0][GROUP_BITS-1:0]                       ar_next_group,
+  input  logic [NUM_MASTERS-1:0][WINDOW_BITS-1:0]                      ar_next_window,
   input  logic [NUM_MASTERS-1:0]                                       aw_valid,
-  input  logic [NUM_MASTERS-1:0]                                       aw_first,
   input  logic [NUM_MASTERS-1:0][LINE_BITS-1:0]                        aw_line,
   input  logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]                       aw_slave,
   input  logic [NUM_MASTERS-1:0][GROUP_BITS-1:0]                       aw_group,
   input  logic [NUM_MASTERS-1:0][WINDOW_BITS-1:0]                      aw_window,
+  input  logic [NUM_MASTERS-1:0]                                       aw_load,
+  input  logic [NUM_MASTERS-1:0][LINE_BITS-1:0]                        aw_next_line,
+  input  logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]                       aw_next_slave,
+  input  logic [NUM_MASTERS-1:0][GROUP_BITS-1:0]                       aw_next_group,
+  input  logic [NUM_MASTERS-1:0][WINDOW_BITS-1:0]                      aw_next_window,
   input  logic [NUM_SLAVES-1:0][TRACKER_ENTRIES-1:0]                   entry_valid,
   input  logic [NUM_SLAVES-1:0][TRACKER_ENTRIES-1:0][LINE_BITS-1:0]    entry_line,
   input  logic [NUM_SLAVES-1:0][TRACKER_ENTRIES-1:0][GROUP_BITS-1:0]   entry_group,
@@ -30,72 +39,97 @@ module xbar_alias_masks import basanite_pkg::*; #(
   output logic [NUM_MASTERS-1:0]                                       aw_clear
 );
 
-  logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     pair_match;
+  // An AR waits for an aliasing AW that reached its head earlier, and an AW
+  // for every aliasing AR at a head or in a tracker entry. The masks of a head
+  // are formed in the cycle before it loads, from the entry that its buffer
+  // offers, so that the grant cycle starts from the mask registers and no
+  // compare stands ahead of the arbiters.
+
+  logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     ar_next_match;
+  logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     aw_next_match;
+  logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     both_next_match;
   logic [NUM_MASTERS-1:0][TRACKER_ENTRIES-1:0] entry_match;
 
   logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     write_mask;
   logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     pending_mask;
   logic [NUM_MASTERS-1:0][TRACKER_ENTRIES-1:0] entry_mask;
 
-  logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     write_now;
-  logic [NUM_MASTERS-1:0][NUM_MASTERS-1:0]     pending_now;
-  logic [NUM_MASTERS-1:0][TRACKER_ENTRIES-1:0] entry_now;
+  // Match an AR of master m against an AW of master j
+  function automatic logic alias_pair(
+    input logic [SLAVE_BITS-1:0]  read_slave,
+    input logic [LINE_BITS-1:0]   read_line,
+    input logic [GROUP_BITS-1:0]  read_group,
+    input logic [WINDOW_BITS-1:0] read_window,
+    input logic [SLAVE_BITS-1:0]  write_slave,
+    input logic [LINE_BITS-1:0]   write_line,
+    input logic [GROUP_BITS-1:0]  write_group,
+    input logic [WINDOW_BITS-1:0] write_window,
+    input logic                   same_master
+  );
+    return (read_slave == write_slave) & (read_line == write_line) & (read_group == write_group)
+         & (read_group != '0) & (~same_master | (read_window != write_window));
+  endfunction
 
-  // Compare every AR head with every AW head; pair_match[m][j] is AR m against AW j
+  // Compare the next AR heads with the AW heads and the next AW heads, and the next AW heads with the AR heads
   for (genvar m = 0; m < NUM_MASTERS; m++) begin : g_pair_ar
     for (genvar j = 0; j < NUM_MASTERS; j++) begin : g_pair_aw
-      assign pair_match[m][j] = (ar_slave[m] == aw_slave[j])
-                              & (ar_line[m] == aw_line[j])
-                              & (ar_group[m] == aw_group[j])
-                              & (ar_group[m] != '0)
-                              & ((m != j) | (ar_window[m] != aw_window[j]));
+      assign ar_next_match[m][j] = alias_pair(ar_next_slave[m], ar_next_line[m], ar_next_group[m], ar_next_window[m],
+                                              aw_slave[j], aw_line[j], aw_group[j], aw_window[j], m == j);
+      assign both_next_match[j][m] = alias_pair(ar_next_slave[m], ar_next_line[m], ar_next_group[m], ar_next_window[m],
+                                                aw_next_slave[j], aw_next_line[j], aw_next_group[j], aw_next_window[j], m == j);
+      assign aw_next_match[j][m] = alias_pair(ar_slave[m], ar_line[m], ar_group[m], ar_window[m],
+                                              aw_next_slave[j], aw_next_line[j], aw_next_group[j], aw_next_window[j], m == j);
     end
   end
 
-  // Compare every AW head with every tracker entry and keep its own slave's.
+  // Compare each next AW head with every tracker entry and keep its own slave's.
   // Comparing all four trackers avoids a slave multiplexer ahead of the compare.
   for (genvar j = 0; j < NUM_MASTERS; j++) begin : g_entry_aw
     for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : g_entry
       logic [NUM_SLAVES-1:0] slave_match;
 
       for (genvar k = 0; k < NUM_SLAVES; k++) begin : g_slave
-        assign slave_match[k] = (aw_slave[j] == SLAVE_BITS'(k))
+        assign slave_match[k] = (aw_next_slave[j] == SLAVE_BITS'(k))
                               & entry_valid[k][e]
-                              & (entry_line[k][e] == aw_line[j])
-                              & (entry_group[k][e] == aw_group[j])
+                              & (entry_line[k][e] == aw_next_line[j])
+                              & (entry_group[k][e] == aw_next_group[j])
                               & ((entry_master[k][e] != MASTER_BITS'(j))
-                                 | (entry_window[k][e] != aw_window[j]));
+                                 | (entry_window[k][e] != aw_next_window[j]));
       end
 
       assign entry_match[j][e] = |slave_match;
     end
   end
 
-  // Take fresh masks in a head's first cycle and the recorded ones after it
-  for (genvar m = 0; m < NUM_MASTERS; m++) begin : g_now_ar
-    for (genvar j = 0; j < NUM_MASTERS; j++) begin : g_now_aw
-      assign write_now[m][j] = ar_first[m] ? aw_valid[j] & ~aw_first[j] & pair_match[m][j] : write_mask[m][j];
-      assign pending_now[j][m] = aw_first[j] ? ar_valid[m] & pair_match[m][j] : pending_mask[j][m];
-    end
-  end
-
   for (genvar m = 0; m < NUM_MASTERS; m++) begin : g_head
-    assign entry_now[m] = aw_first[m] ? entry_match[m] : entry_mask[m];
-    assign ar_clear[m] = write_now[m] == '0;
-    assign aw_clear[m] = (pending_now[m] == '0) & (entry_now[m] == '0);
+    assign ar_clear[m] = write_mask[m] == '0;
+    assign aw_clear[m] = (pending_mask[m] == '0) & (entry_mask[m] == '0);
 
-    // Clear bits as writes are granted, reads are granted and entries are freed.
-    // A pending read that is granted hands over the tracker entry it takes at the same edge.
+    // Take fresh masks for a head that loads, and clear bits as writes are
+    // granted, reads are granted and entries are freed. A new AR head waits
+    // only for AW heads that stay, and a new AW head for every AR head that
+    // is valid after the edge. A read that is granted at the edge hands over
+    // the tracker entry that it takes.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_mask[m] <= '0;
         pending_mask[m] <= '0;
         entry_mask[m] <= '0;
       end else begin
-        write_mask[m] <= write_now[m] & ~aw_pop;
-        pending_mask[m] <= pending_now[m] & ~ar_pop;
-        entry_mask[m] <= (entry_now[m] & ~free_slot[aw_slave[m]])
-                       | (alloc_slot[aw_slave[m]] & {TRACKER_ENTRIES{|(pending_now[m] & ar_pop)}});
+        if (ar_load[m]) begin
+          write_mask[m] <= aw_valid & ~aw_pop & ar_next_match[m];
+        end else begin
+          write_mask[m] <= write_mask[m] & ~aw_pop;
+        end
+        if (aw_load[m]) begin
+          pending_mask[m] <= (ar_load & ar_next_valid & both_next_match[m]) | (~ar_load & aw_next_match[m]);
+          entry_mask[m] <= (entry_match[m] & ~free_slot[aw_next_slave[m]])
+                         | (alloc_slot[aw_next_slave[m]] & {TRACKER_ENTRIES{|(ar_pop & aw_next_match[m])}});
+        end else begin
+          pending_mask[m] <= pending_mask[m] & ~ar_pop;
+          entry_mask[m] <= (entry_mask[m] & ~free_slot[aw_slave[m]])
+                         | (alloc_slot[aw_slave[m]] & {TRACKER_ENTRIES{|(pending_mask[m] & ar_pop)}});
+        end
       end
     end
   end

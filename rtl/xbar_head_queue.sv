@@ -11,6 +11,9 @@ module xbar_head_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic             load,
+  output logic             next_valid,
+  output logic [WIDTH-1:0] next_data,
   output logic             credit
 );
 
@@ -64,15 +67,20 @@ module xbar_head_queue #(
     end
   end
 
-  // Refill the head register, oldest entry first. The input reaches it
-  // through one multiplexer when the queue runs empty.
+  // Offer the entry that the head register takes when it loads, oldest first.
+  // The input reaches it through one multiplexer when the queue runs empty.
+  assign load = head_load;
+  assign next_valid = behind_valid | push;
+  assign next_data = behind_valid ? behind_data : push_data;
+
+  // Refill the head register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       credit <= 1'b0;
     end else begin
       if (head_load) begin
-        head_valid <= behind_valid | push;
+        head_valid <= next_valid;
       end
       credit <= pop;
     end
@@ -80,7 +88,7 @@ module xbar_head_queue #(
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data <= behind_valid ? behind_data : push_data;
+      head_data <= next_data;
     end
   end
 

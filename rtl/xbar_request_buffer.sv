@@ -12,12 +12,17 @@ module xbar_request_buffer import basanite_pkg::*; #(
   input  logic [WINDOW_BITS-1:0]  push_window,
   input  logic                    pop,
   output logic                    head_valid,
-  output logic                    head_first,
   output logic [ID_BITS-1:0]      head_id,
   output logic [LINE_BITS-1:0]    head_line,
   output logic [SLAVE_BITS-1:0]   head_slave,
   output logic [GROUP_BITS-1:0]   head_group,
   output logic [WINDOW_BITS-1:0]  head_window,
+  output logic                    load,
+  output logic                    next_valid,
+  output logic [LINE_BITS-1:0]    next_line,
+  output logic [SLAVE_BITS-1:0]   next_slave,
+  output logic [GROUP_BITS-1:0]   next_group,
+  output logic [WINDOW_BITS-1:0]  next_window,
   output logic [REQUEST_BITS-1:0] issue,
   output logic                    credit
 );
@@ -27,7 +32,7 @@ module xbar_request_buffer import basanite_pkg::*; #(
 
   logic [STORED_BITS-1:0]  head_entry;
   logic [REQUEST_BITS-1:0] head_request;
-  logic                    fresh;
+  logic [STORED_BITS-1:0]  next_entry;
 
   // Hold the head in a register, so that the grant cycle starts from flip-flops
   xbar_head_queue #(
@@ -41,24 +46,19 @@ module xbar_request_buffer import basanite_pkg::*; #(
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  (head_entry),
+    .load       (load),
+    .next_valid (next_valid),
+    .next_data  (next_entry),
     .credit     (credit)
   );
 
-  // Split the head entry
+  // Split the head entry and the entry that loads next
   assign {head_group, head_window, head_request} = head_entry;
   assign head_id = head_request[REQUEST_BITS-1 -: ID_BITS];
   assign {head_line, head_slave} = head_request[ADDR_LSB + 8 +: LINE_BITS + SLAVE_BITS];
 
-  // Mark a head that arrived at the last edge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fresh <= 1'b1;
-    end else begin
-      fresh <= pop | ~head_valid;
-    end
-  end
-
-  assign head_first = head_valid & fresh;
+  assign {next_group, next_window} = next_entry[STORED_BITS-1 -: GROUP_BITS + WINDOW_BITS];
+  assign {next_line, next_slave} = next_entry[ADDR_LSB + 8 +: LINE_BITS + SLAVE_BITS];
 
   // Copy the head into the issue register in every cycle. The crossbar reads
   // it only in the cycle after a grant, so it needs no load enable.

@@ -66,7 +66,6 @@ module xbar_request_network import basanite_pkg::*; (
 
   // Request buffer heads
   logic [NUM_MASTERS-1:0]                   ar_head_valid;
-  logic [NUM_MASTERS-1:0]                   ar_head_first;
   logic [NUM_MASTERS-1:0][ID_BITS-1:0]      ar_head_id;
   logic [NUM_MASTERS-1:0][LINE_BITS-1:0]    ar_head_line;
   logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]   ar_head_slave;
@@ -78,7 +77,6 @@ module xbar_request_network import basanite_pkg::*; (
   logic [NUM_MASTERS-1:0]                   ar_pop;
 
   logic [NUM_MASTERS-1:0]                   aw_head_valid;
-  logic [NUM_MASTERS-1:0]                   aw_head_first;
   logic [NUM_MASTERS-1:0][ID_BITS-1:0]      aw_unused_id;
   logic [NUM_MASTERS-1:0][LINE_BITS-1:0]    aw_head_line;
   logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]   aw_head_slave;
@@ -87,6 +85,20 @@ module xbar_request_network import basanite_pkg::*; (
   logic [NUM_MASTERS-1:0][REQUEST_BITS-1:0] aw_issue;
   logic [NUM_MASTERS-1:0]                   aw_clear;
   logic [NUM_MASTERS-1:0]                   aw_pop;
+
+  // Entries that load into the heads at the next edge
+  logic [NUM_MASTERS-1:0]                   ar_load;
+  logic [NUM_MASTERS-1:0]                   ar_next_valid;
+  logic [NUM_MASTERS-1:0][LINE_BITS-1:0]    ar_next_line;
+  logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]   ar_next_slave;
+  logic [NUM_MASTERS-1:0][GROUP_BITS-1:0]   ar_next_group;
+  logic [NUM_MASTERS-1:0][WINDOW_BITS-1:0]  ar_next_window;
+  logic [NUM_MASTERS-1:0]                   aw_load;
+  logic [NUM_MASTERS-1:0]                   aw_unused_next_valid;
+  logic [NUM_MASTERS-1:0][LINE_BITS-1:0]    aw_next_line;
+  logic [NUM_MASTERS-1:0][SLAVE_BITS-1:0]   aw_next_slave;
+  logic [NUM_MASTERS-1:0][GROUP_BITS-1:0]   aw_next_group;
+  logic [NUM_MASTERS-1:0][WINDOW_BITS-1:0]  aw_next_window;
 
   // Trackers
   logic [NUM_SLAVES-1:0][TRACKER_ENTRIES-1:0]                   entry_valid;
@@ -135,12 +147,17 @@ module xbar_request_network import basanite_pkg::*; (
       .push_window  (ar_window[m]),
       .pop          (ar_pop[m]),
       .head_valid   (ar_head_valid[m]),
-      .head_first   (ar_head_first[m]),
       .head_id      (ar_head_id[m]),
       .head_line    (ar_head_line[m]),
       .head_slave   (ar_head_slave[m]),
       .head_group   (ar_head_group[m]),
       .head_window  (ar_head_window[m]),
+      .load         (ar_load[m]),
+      .next_valid   (ar_next_valid[m]),
+      .next_line    (ar_next_line[m]),
+      .next_slave   (ar_next_slave[m]),
+      .next_group   (ar_next_group[m]),
+      .next_window  (ar_next_window[m]),
       .issue        (ar_issue[m]),
       .credit       (ar_credit[m])
     );
@@ -154,12 +171,17 @@ module xbar_request_network import basanite_pkg::*; (
       .push_window  (aw_window[m]),
       .pop          (aw_pop[m]),
       .head_valid   (aw_head_valid[m]),
-      .head_first   (aw_head_first[m]),
       .head_id      (aw_unused_id[m]),
       .head_line    (aw_head_line[m]),
       .head_slave   (aw_head_slave[m]),
       .head_group   (aw_head_group[m]),
       .head_window  (aw_head_window[m]),
+      .load         (aw_load[m]),
+      .next_valid   (aw_unused_next_valid[m]),
+      .next_line    (aw_next_line[m]),
+      .next_slave   (aw_next_slave[m]),
+      .next_group   (aw_next_group[m]),
+      .next_window  (aw_next_window[m]),
       .issue        (aw_issue[m]),
       .credit       (aw_credit[m])
     );
@@ -173,29 +195,38 @@ module xbar_request_network import basanite_pkg::*; (
   xbar_alias_masks u_alias_masks (
     .clk          (clk),
     .rst_n        (rst_n),
-    .ar_valid     (ar_head_valid),
-    .ar_first     (ar_head_first),
-    .ar_line      (ar_head_line),
-    .ar_slave     (ar_head_slave),
-    .ar_group     (ar_head_group),
-    .ar_window    (ar_head_window),
-    .aw_valid     (aw_head_valid),
-    .aw_first     (aw_head_first),
-    .aw_line      (aw_head_line),
-    .aw_slave     (aw_head_slave),
-    .aw_group     (aw_head_group),
-    .aw_window    (aw_head_window),
-    .entry_valid  (entry_valid),
-    .entry_line   (entry_line),
-    .entry_group  (entry_group),
-    .entry_window (entry_window),
-    .entry_master (entry_master),
-    .alloc_slot   (alloc_slot),
-    .free_slot    (free_slot),
-    .ar_pop       (ar_pop),
-    .aw_pop       (aw_pop),
-    .ar_clear     (ar_clear),
-    .aw_clear     (aw_clear)
+    .ar_valid       (ar_head_valid),
+    .ar_line        (ar_head_line),
+    .ar_slave       (ar_head_slave),
+    .ar_group       (ar_head_group),
+    .ar_window      (ar_head_window),
+    .ar_load        (ar_load),
+    .ar_next_valid  (ar_next_valid),
+    .ar_next_line   (ar_next_line),
+    .ar_next_slave  (ar_next_slave),
+    .ar_next_group  (ar_next_group),
+    .ar_next_window (ar_next_window),
+    .aw_valid       (aw_head_valid),
+    .aw_line        (aw_head_line),
+    .aw_slave       (aw_head_slave),
+    .aw_group       (aw_head_group),
+    .aw_window      (aw_head_window),
+    .aw_load        (aw_load),
+    .aw_next_line   (aw_next_line),
+    .aw_next_slave  (aw_next_slave),
+    .aw_next_group  (aw_next_group),
+    .aw_next_window (aw_next_window),
+    .entry_valid    (entry_valid),
+    .entry_line     (entry_line),
+    .entry_group    (entry_group),
+    .entry_window   (entry_window),
+    .entry_master   (entry_master),
+    .alloc_slot     (alloc_slot),
+    .free_slot      (free_slot),
+    .ar_pop         (ar_pop),
+    .aw_pop         (aw_pop),
+    .ar_clear       (ar_clear),
+    .aw_clear       (aw_clear)
   );
 
   // Offer each eligible head to the arbiters of its slave
@@ -296,6 +327,9 @@ module xbar_request_network import basanite_pkg::*; (
       .pop        (slv_arvalid[k] & slv_arready[k]),
       .head_valid (slv_arvalid[k]),
       .head_data  (ar_slave_request[k]),
+      .load       (),
+      .next_valid (),
+      .next_data  (),
       .credit     (ar_slave_credit[k])
     );
 
@@ -310,6 +344,9 @@ module xbar_request_network import basanite_pkg::*; (
       .pop        (slv_awvalid[k] & slv_awready[k]),
       .head_valid (slv_awvalid[k]),
       .head_data  (aw_slave_request[k]),
+      .load       (),
+      .next_valid (),
+      .next_data  (),
       .credit     (aw_slave_credit[k])
     );
 
@@ -324,6 +361,9 @@ module xbar_request_network import basanite_pkg::*; (
       .pop        (slv_wvalid[k] & slv_wready[k]),
       .head_valid (slv_wvalid[k]),
       .head_data  (w_slave_beat[k]),
+      .load       (),
+      .next_valid (),
+      .next_data  (),
       .credit     (w_slave_credit[k])
     );
 
