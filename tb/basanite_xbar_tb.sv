@@ -1369,6 +1369,8 @@ module basanite_xbar_tb;
     xbar_transaction read_other;
     xbar_transaction write_c;
     xbar_transaction read_c;
+    xbar_transaction write_h;
+    xbar_transaction read_h;
     bit [31:0] line;
     int tracked_issued;
     int untracked_issued;
@@ -1576,6 +1578,39 @@ module basanite_xbar_tb;
     if (chosen("no_match")) begin
       alias_no_match_writes();
       alias_no_match_reads();
+    end
+
+    // (h) a tracked read of master 0 and an aliasing write of master 6 reaching their heads together
+    //
+    // Every pair of AR and AW masters has its own compare for heads that load
+    // at one edge, so (c) is repeated here for master 0. Window 3 of master 0
+    // keeps its standard entry after the model cases.
+    if (chosen("h")) begin
+      note("alias (h): tracked read of master 0 and aliasing write of master 6 in the same cycle");
+
+      // Send both in one cycle, with the read data delayed
+      line = shared_line(24'h00_0700);
+      read_extra_latency[line] = 40;
+      push_read(0, 4'd7, address(W_SHARED_B, 24'h00_0700), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
+      push_write(6, 4'd7, address(W_SHARED_A, 24'h00_0700), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+      wait_idle(500);
+      read_h = board.find(0, 0, 4'd7, address(W_SHARED_B, 24'h00_0700));
+      write_h = board.find(6, 1, 4'd7, address(W_SHARED_A, 24'h00_0700));
+      expect_that(read_h != null && write_h != null, "alias (h): a request was never accepted");
+
+      // Check that both arrive together and the write waits for the last read beat
+      if (read_h != null && write_h != null) begin
+        expect_that(read_h.accept_cycle == write_h.accept_cycle,
+                    $sformatf("alias (h): ports accepted the requests in cycles %0d and %0d, not together",
+                              read_h.accept_cycle, write_h.accept_cycle));
+        expect_that(read_h.issue_cycle >= 0 && read_h.issue_cycle < write_h.issue_cycle,
+                    $sformatf("alias (h): read issued in cycle %0d, write in %0d", read_h.issue_cycle,
+                              write_h.issue_cycle));
+        expect_that(write_h.issue_cycle - GRANT_TO_VALID > read_h.slave_done_cycle,
+                    $sformatf("alias (h): write issued in cycle %0d, read's last beat in %0d", write_h.issue_cycle,
+                              read_h.slave_done_cycle));
+      end
+      read_extra_latency.delete(line);
     end
   endtask
 
