@@ -25,6 +25,15 @@ define run_proof
 	echo "$(1): $$(cat $(FORMAL_BUILD)/$(1)/status 2>/dev/null || echo 'no status') after $$(( $$(date +%s) - start )) s"
 endef
 
+# Run one task of another .sby file into its own folder
+define run_proof_file
+	@rm -rf $(FORMAL_BUILD)/$(2) $(FORMAL_BUILD)/$(2).log
+	@echo "sby $(1) task $(3) -> $(FORMAL_BUILD)/$(2)"
+	@start=$$(date +%s); \
+	$(SBY) -j 2 -f -d $(FORMAL_BUILD)/$(2) $(1) $(3) > $(FORMAL_BUILD)/$(2).log 2>&1 || true; \
+	echo "$(2): $$(cat $(FORMAL_BUILD)/$(2)/status 2>/dev/null || echo 'no status') after $$(( $$(date +%s) - start )) s"
+endef
+
 # Accept only a finished proof or a cover run that reached every goal
 define expect_pass
 	@if grep -q '^PASS' $(FORMAL_BUILD)/$(1)/status 2>/dev/null; then \
@@ -67,3 +76,54 @@ check-mutant-proofs-fault: formal-mutants
 	$(call expect_counterexample,room_fault,room_proof\.same_ready)
 	$(call expect_counterexample,slice_fault,slice_miter\.outputs_checked_send)
 	$(call expect_counterexample,side_fault,slice_write_side\.ports_equal)
+
+# Wait masks formed ahead of the load, against the masks of the previous RTL
+# The previous masks are read from the commit before the change. The proof is
+# a k-induction over the heads, trackers and arbiters of the request network;
+# the random run drives the same harness for a million cycles a seed.
+MASK_PRIOR_COMMIT ?= 3c0456c
+MASK_SOURCES := rtl/basanite_pkg.sv $(FORMAL_BUILD)/prior/prior_xbar_alias_masks.sv MASKS rtl/xbar_alias_tracker.sv \
+	rtl/xbar_grant_stage.sv rtl/xbar_round_robin.sv rtl/xbar_slave_credit.sv tests/formal/mask_miter.sv tests/formal/mask_random_tb.sv
+MASK_SEEDS ?= 1 2 3 4
+VERILATOR ?= verilator
+
+.PHONY: check-mask-equivalence check-mask-equivalence-fault formal-mask-copies
+
+# Write the previous masks under their own name, and two planted faults
+formal-mask-copies:
+	@mkdir -p $(FORMAL_BUILD)/prior $(FORMAL_BUILD)/mask_fault $(FORMAL_BUILD)/mask_survivor
+	git show $(MASK_PRIOR_COMMIT):rtl/xbar_alias_masks.sv | sed 's/^module xbar_alias_masks /module prior_xbar_alias_masks /' \
+	  > $(FORMAL_BUILD)/prior/prior_xbar_alias_masks.sv
+	$(PYTHON) tests/formal/mask_faults.py rtl/xbar_alias_masks.sv $(FORMAL_BUILD)
+
+# Build the random run for one copy of the masks
+define mask_random_build
+	@echo "verilator $(1) -> $(FORMAL_BUILD)/mask_random_$(2)"
+	@$(VERILATOR) --binary --assert --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module mask_random_tb \
+	  --Mdir $(FORMAL_BUILD)/mask_random_$(2) $(subst MASKS,$(1),$(MASK_SOURCES)) > $(FORMAL_BUILD)/mask_random_$(2).log 2>&1
+endef
+
+check-mask-equivalence: formal-mask-copies
+	$(call mask_random_build,rtl/xbar_alias_masks.sv,rtl)
+	@for seed in $(MASK_SEEDS); do \
+	  $(FORMAL_BUILD)/mask_random_rtl/Vmask_random_tb +cycles=1000000 +seed=$$seed | grep -v '^cycle' | tee $(FORMAL_BUILD)/mask_random_rtl_$$seed.log; \
+	  grep -q 'MASK RANDOM PASS' $(FORMAL_BUILD)/mask_random_rtl_$$seed.log || exit 1; \
+	done
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_prove,prove)
+	$(call expect_pass,mask_prove)
+
+# Both planted faults must break the random run and the base case
+check-mask-equivalence-fault: formal-mask-copies
+	@for fault in mask_fault mask_survivor; do \
+	  $(MAKE) --no-print-directory mask-random-fault FAULT=$$fault || exit 1; \
+	done
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_fault_proof,fault)
+	$(call expect_counterexample,mask_fault_proof,mask_miter\..?g_check\[[0-9]\]\.write_equal)
+
+.PHONY: mask-random-fault
+mask-random-fault:
+	$(call mask_random_build,$(FORMAL_BUILD)/$(FAULT)/xbar_alias_masks.sv,$(FAULT))
+	@$(FORMAL_BUILD)/mask_random_$(FAULT)/Vmask_random_tb +cycles=1000000 +seed=1 > $(FORMAL_BUILD)/mask_random_$(FAULT).run.log 2>&1 || true
+	@if grep -q 'Assertion failed' $(FORMAL_BUILD)/mask_random_$(FAULT).run.log; then \
+	  echo "fault found: $(FAULT), $$(grep -m1 'Assertion failed' $(FORMAL_BUILD)/mask_random_$(FAULT).run.log)"; \
+	else echo "fault missed: $(FAULT)"; exit 1; fi
