@@ -60,7 +60,7 @@ section Verification.
        any AR head of its slave also holds it, and the entry that this read
        takes when granted joins the write's wait mask. This first-cycle hold
        was later replaced by the order at the heads (R9).
-     - ``alias`` (same cycle), Murphi grant model
+     - ``alias`` (same cycle, cases (c) and (h)), Murphi grant model
    * - R5
      - Master 0 reads consecutive 256-byte lines with one ID. Each burst goes
        to the next slave and waits until the previous one completes, so 32
@@ -130,7 +130,10 @@ section Verification.
        grants and frees, and a head is eligible in its first cycle by those
        masks.
      - Murphi grant model (``grant_registered_*`` variants fail, the rule
-       passes), ``alias`` (G3 in both forms, G4 and its tracked form)
+       passes), ``alias`` (G3 in both forms, G4 and its tracked form); the
+       RTL's masks, formed in the cycle before the load, against the
+       first-cycle masks: ``make check-mask-equivalence`` (random runs pass,
+       the proof is undecided)
    * - R12
      - A read that reaches its head after a matching write is ordered only
        against the write's grant. The AR and AW output queues are separate,

@@ -640,3 +640,33 @@ detailed routing; the DRC column counts the router's markers.
      - n/a
      - n/a
      - 17,548
+   * - ``top_first_pass``, ``make signoff`` (both levels' whole runs and the own checks)
+     - both
+     - ``3c0456c``
+     - partition SIGNOFF PASS in 1,102 s; top SIGNOFF FAIL in 7,675 s on pending rows that had to go, with size, slack, clocks, electrical, levels and record open; scan, reset, floorplan pass at both levels; targets fail at the top
+     - -368.8
+     - 295.1 ns over 2,634 endpoints
+     - -116.0 (FF)
+     - n/a
+     - pass on 337 of 1,682 windows
+     - 17,548 (top)
+   * - ``top_first_pass``, top whole run again with the partition's report and ``--record``
+     - ``basanite_xbar``
+     - ``52e4dce``
+     - SIGNOFF OPEN in 7,557 s: 25 checks pass, levels among them; size, slack, clocks and electrical open on their pending rows; ``runs/signoff.csv`` written
+     - -368.8
+     - 295.1 ns over 2,634 endpoints
+     - -116.0 (FF)
+     - n/a
+     - pass on 337 of 1,682 windows
+     - 17,548
+   * - ``grant_masks``, trial build of the top
+     - ``basanite_xbar``
+     - ``4d7b72e``
+     - synthesis to global route; global route stopped after 56 rounds of overflow removal (49, then 7 of a second 50), not converged
+     - -61.0 after the tree (+0.1 after scan)
+     - -2,393 after the tree
+     - -270.1 (FF, before hold repair)
+     - not cleared after 56 rounds
+     - not routed
+     - 17,696 after the tree

@@ -310,13 +310,196 @@ Flat hold TNS at FF is about 16 ns worse than the top's run reads through
 the partition's timing model, and in shift at SS flat setup is 461.9 ps below
 the top's, both with ample margin.
 
+Whole runs with the audits finished
+-----------------------------------
+
+The first whole run did end, after this record was first written, with
+SIGNOFF FAIL in 5,437 s: its cut-off audits and the pending rows that had to
+go. The audit of each mode at SS takes the ports one at a time, first with
+no constraints and then with them, and on the routed top the second pass
+takes about a second a port. ``patience = 16`` now lets it finish.
+
+``make signoff SIGNOFF_OUT=... SIGNOFF_THREADS=5`` then ran at commit
+``3c0456c`` on the same layouts, with both levels' runs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Verdict
+   * - ``signoff run signoff/xbar_master.toml``
+     - 1,102 s
+     - SIGNOFF PASS, 28 checks
+   * - ``signoff run signoff/basanite_xbar.toml``
+     - 7,675 s
+     - SIGNOFF FAIL: 21 pass; sdc, constrained and exceptions pass but for
+       their pending rows; size, slack, clocks, electrical, levels and record
+       open
+
+The timing audits passed in 7,456 s (sdc 21 of 22 items, constrained 19 of
+20, exceptions 3 of 4, the misses being the rows to remove). Equivalence and
+the RTL check passed with the partitions' scan inputs held at 0 under
+``[[inserted]]``, and routing passed. ``clocks`` fails on port skew (64.1 ps
+at SS against 50 ps, 13 of 1,649 port registers, worst
+``release_id[22]``; 67.0 ps at TT and 78.6 ps at FF at the core reset
+register) and on the clock slew at the lockup latches (286.6 ps at TT
+against 60 ps, 62 pins). ``levels`` looked for the partition's run under
+``build/signoff`` alone, where this run had not written it, and ``record``
+needs a run with ``--record``.
+
+The project's own checks then ran in the same ``make signoff`` on both
+levels' final databases and these runs' folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - scan shift simulation
+     - pass, 2 chains (23 s)
+     - pass, 16 chains of 4,629 and 4,630 flip-flops (205 s)
+   * - four-state reset simulation
+     - pass, 13 control outputs (8 s)
+     - pass, 83 control outputs (78 s)
+   * - floorplan targets on the final database
+     - pass, 11 items
+     - pass, 21 items
+   * - targets outside sign-off
+     - pass: insertion 258.3 ps, within 30.4 ps of the mean, SLVT 1.1%
+     - fail on the clock (below); SLVT 16.9%, clock nets and bumps pass
+   * - flat timing, both netlists and each instance's SPEF
+     - n/a
+     - fails on negative slack: func SS setup -368.8 ps flat and in the
+       top's run, hold -104.3 against -107.6 ps; func FF hold -116.0 ps in
+       both; in shift flat hold -104.3 ps (SS) and -116.0 ps (FF)
+   * - IR maps
+     - VDD 1.277 mV, VSS 1.355 mV, at the read table's SRAM
+     - VDD 6.516 mV, VSS 5.874 mV, both at placement buffers near x 404 um
+
+The top's ``report.json`` names commit ``52e4dce``, which came in while the
+run was ending; the run had started at ``3c0456c``, and ``52e4dce`` changed
+only the Makefile, the pending rows and the sign-off configuration that the
+run had already read.
+
+The top was run again whole with ``[[macro]] report`` pointing at the
+partition's run and with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim, structure, equiv,
+       rtl, crossings, placement, macros, grid, power, ir, drc, lvs, corners,
+       parasitics, sdc, constrained, exceptions, routing, goals
+     - pass
+   * - levels
+     - pass, on the partition's run of the same GDS and RTL
+   * - record
+     - 18 figures written to ``runs/signoff.csv``
+   * - size, slack, clocks, electrical
+     - open, each on its pending row with the figures above
+
+It ended with SIGNOFF OPEN in 7,557 s at five threads: everything that fails
+is on the pending list. Its ``report.json`` names commit ``52e4dce``, at
+which it ran.
+
+Targets on extracted parasitics
+-------------------------------
+
+``check-targets`` had read the SPEF only from ``build/signoff`` and
+otherwise estimated the parasitics from placement, so the top's targets above
+were read on the platform's 51 ohm/um clock wires. It now reads the SPEF of
+``SIGNOFF_OUT`` and fails on a routed database without one (seen once with a
+missing file: ``FAIL xbar_master parasitics``). In ``make signoff`` both
+levels were read on their runs' SS SPEF. The partition's insertion, which
+sets the top's limit, then reads 258.3 ps where the estimate gave 285.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Estimated from placement
+     - Extracted (``make signoff``)
+   * - ``clk`` insertion, mean of 17,566 registers
+     - 843.2 ps, limit 586 ps
+     - 754.3 ps, limit 558 ps
+   * - registers, earliest to latest
+     - 645.1 to 971.2 ps
+     - 618.3 to 837.3 ps
+   * - ``cfg_clk`` insertion
+     - 648.5 ps
+     - 629.9 ps
+   * - worst partition clock pin plus the partition's insertion, against
+       the register mean
+     - 175.0 ps off (``u_master4``)
+     - 156.2 ps off (``u_master2``, pin at 652.2 ps)
+
+Every partition's clock pin came later on the extracted layout than on the
+global routes that the clock was balanced on (524 to 547 ps there): with OCV
+the late arrivals are 542 to 694 ps. The longest is the split net that feeds
+the taps of columns 2 and 3 and the four partition drivers beside their
+pins, a star about 150 um across, routed mostly on M4 and M3. This is the
+hold miss at the master ports of partitions 2 and 6 (-107.6 ps at SS into
+``u_master2/mst_rready``), whose budgets count from the register mean.
+
+Partition clock trim, chosen on the routed layout
+-------------------------------------------------
+
+``flow/basanite_xbar/clock_trim.tcl`` reads a routed database, extracts it,
+and lists for each partition driver the delay cells to take out of its chain
+so that its pin comes to the register mean less the partition's insertion.
+On a copy of this layout's ``5_2_eco.odb`` it aimed the pins at 497.4 ps
+(SS, midway between early and late) and chose 23 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Pin before (ps)
+     - Chain cells, taken out
+     - Pin expected after (ps)
+   * - ``clock_partition_0_north``, ``_0_south``
+     - 553.9, 554.6
+     - 13, 2 each
+     - 512.8, 513.5
+   * - ``clock_partition_1_north``, ``_1_south``
+     - 569.7, 569.2
+     - 13, 3 each
+     - 509.7, 509.2
+   * - ``clock_partition_2_north``, ``_2_south``
+     - 652.2, 634.4
+     - 8, 7 and 6
+     - 519.2, 522.7
+   * - ``clock_partition_3_north``, ``_3_south``
+     - 508.7, 510.2
+     - 5, none
+     - as before
+
+``flow/basanite_xbar/clock_trim_apply.tcl`` takes the cells out of the routed
+database and routes the changed nets again. It did not finish: the first
+detailed route stopped ten minutes in on DRT-1231, at the scan enable pin of
+a request buffer entry in master 6 that the edit had not touched, and the
+next two, with that pin's net routed again too, were killed for memory in
+their first iteration (28.7 GB at 8 threads and 33.6 GB at 6, with the whole
+sign-off run beside them). The trim is therefore not a stage of the flow yet,
+and the hold figures above are without it. It needs a session of its own
+with the machine's memory to itself.
+
 Not done
 --------
 
 - The top's timing: the grant cone is the whole setup miss, and the four
-  trials above have not mended it. The one-tap clock is the most promising,
-  once it is known why the end of the global-route stage loses its gain.
-- Hold at the configuration block's scan inputs (about -150 ps at FF), which
-  needs delay cells on the routed layout and not Vt swaps.
+  trials above did not mend it. The RTL now forms the wait masks ahead of
+  the load (``runs/grant_masks.rst``), and the top with that change has not
+  been routed.
+- Hold at the master ports of the late partitions (above), for which the
+  clock trim is chosen but not yet applied, and at the configuration block's
+  scan inputs (about -116 ps at FF), which needs delay cells on the routed
+  layout and not Vt swaps.
+- Port skew and the clock slew at the lockup latches, which fail
+  ``clocks``.
 - The slew misses and the 15 ``scan_in`` ports without a buffer, both left
   by the scan stage and the repair at the top.

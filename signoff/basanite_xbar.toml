@@ -1,7 +1,7 @@
 include = ["signoff/basanite_xbar.limits.toml", "signoff/basanite_xbar.bumps.toml"]
 design = "design.json"
 
-# The single-threaded timing audit takes about 4 s a port on the routed top, which has 3,425 ports
+# The single-threaded timing audit of each mode took about 90 minutes on the routed top (3,425 ports)
 patience = 16
 
 # Folder of the sign-off runs, where the partition's own run is read

@@ -15,23 +15,26 @@ which holds the crossbar spine, the slave ports and the configuration logic.
 
 **Status: the partition is signed off; the top is not.** The partition
 `xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `181f12e`,
-`runs/partition_closing.rst`), routed to GDS with every port buffered and its
-last hold misses repaired by Vt swaps on the routed layout. The top
-`basanite_xbar` reached GDS for the first time at commit `d0b34ea`
-(`runs/top_first_pass.rst`): its detailed routing ended with no marker after
-nine iterations, 402 hold swaps were made on the routed layout, and the
-final layout was extracted and streamed with the partitions' GDS. Its timing
-is not met: setup is -368.8 ps at SS, every failing path in the grant cone,
-and hold -116.0 ps at FF, mostly at the configuration block's scan inputs.
-A whole sign-off run was started on that GDS. The checks that had reported
-when this was written are recorded in `runs/top_first_pass.rst`, and their
-misses are listed in `signoff/pending`. Its timing audits (clocks, SDC,
-constrained paths, exceptions) were cut off after 60 minutes, so the top has
-no sign-off verdict yet; a timing and layout run of its own passed the
-routing check, and the IR maps and flat timing were drawn from it. The RTL is frozen at commit
-`706d07d`. Bench figures come from the partition's whole sign-off run, which
-runs the top's bench with the partition in it; each other row names its run
-and commit.
+`runs/partition_closing.rst`, and again in `make signoff` at `3c0456c`),
+routed to GDS with every port buffered and its last hold misses repaired by
+Vt swaps on the routed layout. The top `basanite_xbar` reached GDS at commit
+`d0b34ea` (`runs/top_first_pass.rst`), with no router marker, and its whole
+sign-off run on that GDS ends with SIGNOFF OPEN (`52e4dce`): 25 checks pass,
+and size, slack, clocks and electrical are open. Its timing is not met:
+setup is -368.8 ps at SS, every failing path in the grant cone, and hold
+-116.0 ps at FF. The misses are listed in `signoff/pending`.
+
+The grant cone has since been changed in the RTL (`runs/grant_masks.rst`):
+the wait masks of a request buffer's head are formed in the cycle before it
+loads, so the grant cycle starts from registers. The bench figures are
+unchanged, and on a trial build of the top setup after the clock tree went
+from -185.7 to -61.0 ps, but the trial's global routing had not cleared its
+overflow after 56 rounds (the first pass needed 10), and the changed top has
+not been routed. The top's layout and sign-off figures below are therefore
+the first GDS's, from the RTL before the change, and a sign-off run at a
+later commit needs the top rebuilt from synthesis first. The RTL is frozen at commit `4d7b72e`. Bench
+figures come from the whole sign-off runs, which run the top's bench with
+the partition in it; each other row names its run and commit.
 
 ## Targets and results
 
@@ -46,26 +49,26 @@ and commit.
 | Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `181f12e` |
 | Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `181f12e` |
 | Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 258.3 ps; within 30.4 ps | `checks/targets.tcl`, `181f12e` |
-| Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -31.7 ps, with every port buffered | `runs/top_scan.rst`, `0c05ea1` |
+| Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -31.7 ps, with every port buffered; +0.1 ps with the masks formed ahead of the load | `runs/top_scan.rst`, `0c05ea1`; `runs/grant_masks.rst` |
 | Top clock trunk to the partition pins, SS | at most 300 ps | 357 to 387 ps at the tree's estimate, 365 to 501 ps on routed wires (over) | `runs/top_cts.rst`, `b69a8bb`; `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers, mean clock arrival, SS | partition pins plus the partition's 258 ps | 618.0 ps, 626.0 ps behind the configuration clock gate | `runs/top_cts.rst`, `b69a8bb` |
-| Top setup and hold after the tree and its bulk repair, one corner a session | none (routing follows) | setup -185.7 ps (TNS -39,776 ps), hold -81.7 ps at FF, -106.2 ps at SS on `cfg_clk` | `runs/top_repair.rst`, `5f88c66` |
+| Top setup and hold after the tree and its bulk repair, one corner a session | none (routing follows) | setup -185.7 ps (TNS -39,776 ps), hold -81.7 ps at FF, -106.2 ps at SS on `cfg_clk`; setup -61.0 ps (TNS -2,393 ps) with the masks formed ahead of the load, both corners loaded | `runs/top_repair.rst`, `5f88c66`; `runs/grant_masks.rst` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
 | Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 19 min at 12 threads; 59,773 after the first) | `runs/top_first_pass.rst`, `de66bad` |
 | Top setup WNS, SS, 5% OCV, extracted, func | 0 or better | -368.8 ps (TNS -305,984 ps), all in the grant cone; -93.5 ps at TT | `runs/top_first_pass.rst`, `d0b34ea` |
 | Top hold WNS, extracted, func | 0 or better | -116.0 ps at FF on 1,816 endpoints, -107.6 ps at SS | `runs/top_first_pass.rst`, `d0b34ea` |
-| Top clock insertion and skew, SS, final database | at most 586 ps; every register within 50 ps of the mean | 843.2 ps; 645.1 to 971.2 ps (over) | `checks/targets.tcl`, `d0b34ea` |
+| Top clock insertion and skew, SS, final database, extracted | the partition pins' 300 ps plus the partition's insertion (558 ps); every register within 50 ps of the mean | 754.3 ps; 618.3 to 837.3 ps (over) | `checks/targets.tcl` on sign-off's SPEF in `make signoff`, `d0b34ea` |
 | Partition cells | about 22,000 | 20,227 synthesized (QUEUE_DEPTH 24), 26,281 routed | `runs/queue_depth.rst`, `runs/partition_closing.rst` |
-| Top cells, its own | about 20,000 (limit 40,000, synthesis at most 60,000) | 84,696 synthesized, 78,637 in the final netlist with buffers and ties aside (over) | `runs/top_place.rst`, `runs/top_first_pass.rst` |
+| Top cells, its own | about 20,000 (limit 40,000, synthesis at most 60,000) | 78,637 in the first GDS's final netlist with buffers and ties aside; 93,965 synthesized with the masks formed ahead of the load, 81,332 before (over) | `runs/top_first_pass.rst`, `runs/grant_masks.rst` |
 | SLVT share | at most 28% | 1.1% partition routed, 16.9% top routed (fill aside) | `runs/partition_closing.rst`, `checks/targets.tcl` at `d0b34ea` |
 | Partition utilization | 53% | 53.9% routed, before fill | `runs/partition_closing.rst` |
 | Partition outline | from 53% utilization | 130.032 x 78.840 um | `runs/partition_place.rst` |
 | Die outline | about 2:1 | 576.288 x 288.360 um (2.00) | `runs/top_place.rst` |
 | Channels between partitions | at most 12 um | 11.66 um | `runs/top_place.rst` |
 | Scan chains, balanced within 10% | partition 2, top 16 | 3,534 / 3,533; 4,629 to 4,630, shifted on both final netlists | `runs/partition_place.rst`, `runs/top_scan.rst`, `runs/top_first_pass.rst` |
-| Top static IR drop at virus power | at most 1.6% a rail | VDD 0.95%, VSS 0.86% (6.7 and 6.0 mV at 0.7 V) | top sign-off, `d0b34ea` |
-| Top DRC, LVS | no class beyond a stock block's; clean | DRC pass on 337 of 1,682 windows; LVS pass (metal traced to the cells' pins) | top sign-off, `d0b34ea` |
+| Top static IR drop at virus power | at most 1.6% a rail | VDD 0.93%, VSS 0.84% (6.5 and 5.9 mV at 0.7 V) | top whole run in `make signoff`, `d0b34ea` |
+| Top DRC, LVS, routing | no class beyond a stock block's; clean | DRC pass on 337 of 1,682 windows; LVS pass (metal traced to the cells' pins); routing pass | top whole run in `make signoff`, `d0b34ea` |
 
 ## What is closed and what is open
 
@@ -89,37 +92,50 @@ Closed:
 - the top's detailed routing with no marker, and its GDS (commit `d0b34ea`);
   its scan shift simulation through all 16 chains and its four-state reset
   simulation (83 control outputs) pass on the final netlist
-- the two control mutants that no bench run catches (95 and `slice_size[1]`),
-  both proved unable to change a port of the partition
+- the two control mutants that no bench run caught in the first pass (95 and
+  `slice_size[1]`), both proved unable to change a port of the partition
   (`make check-mutant-proofs`, `runs/mutant_proofs.rst`); the proof of 95
-  holds with the spine as specified and has no margin
+  holds with the spine as specified and has no margin. With the masks formed
+  ahead of the load, `slice_size[1]` is the only survivor
+- the whole sign-off runs of both levels on their GDS in `make signoff`
+  (partition SIGNOFF PASS; the top SIGNOFF OPEN, with its timing audits,
+  equivalence, levels and routing passing), and the project's own checks on
+  them
+- the wait masks formed ahead of the load, with the bench's figures
+  unchanged, alias case (h) for the one survivor it brought, and a random
+  equivalence run against the previous masks (`runs/grant_masks.rst`)
 
 Open (listed with their figures in `signoff/pending` and `runs/`):
 - the top's clock trunk, 357 to 387 ps to the partition pins against 300 ps;
   from a root at the west end with wires estimated on M5 the limit can't be
   met
-- the top's timing: on the extracted final layout setup is -368.8 ps at SS,
-  every failing path in the grant cone, whose data path takes about 874 ps
-  with about 300 ps of it in wires and repeaters, because the placer spreads
-  the request buffers' heads over 275 um of the spine
-  (`runs/top_first_pass.rst`). Four trials against the cone were not kept:
-  sizing rounds, load multiplexers in place of the heads' clock gates, a
-  two-pass placement that draws the cone's registers together, and clocking
-  them all from one tap, which gained 39.5 ps in the global-route rounds and
-  then lost it at the stage's end for reasons not yet read. A session at SS
-  alone on a fresh global route read -617.8 ps, which was not explained
-  before the layout was extracted (`runs/top_route_clock.rst`)
-- hold at the top: -116.0 ps at FF on 1,816 endpoints, most of them the
-  configuration block's scan inputs, which a Vt swap cannot mend; the top's
-  ECO stops at 400 swaps and leaves output ports to their budgets
-- the top's clock targets on the final database: insertion 843.2 ps against
-  586 ps, registers from 645.1 to 971.2 ps, a partition pin 175 ps off the
-  mean (`checks/targets.tcl`)
+- the top's timing: on the first GDS's extracted layout setup is -368.8 ps
+  at SS, every failing path in the grant cone (`runs/top_first_pass.rst`).
+  The RTL now forms the wait masks ahead of the load; the changed top reached
+  -61.0 ps after the tree in a trial, its worst path the new compare in the
+  transport cycle from the westmost partition, and its global routing still
+  has to converge and be routed in detail (`runs/grant_masks.rst`)
+- the proof of the masks' equivalence, whose k-induction did not finish in
+  an hour, so `make check-mask-equivalence` fails on it after the random
+  runs pass
+- hold at the top: -116.0 ps at FF on 1,816 endpoints, at the master ports
+  of the partitions whose clock pins came late (-107.6 ps at SS into
+  `u_master2`) and at core registers' scan inputs fed from `cfg_clk`
+  registers, which a Vt swap cannot mend; the top's ECO stops at 400 swaps
+  and leaves output ports to their budgets. A trim of the partitions' clock
+  chains on the routed layout is chosen by `flow/basanite_xbar/clock_trim.tcl`
+  (23 delay cells) but its apply session has not finished
+  (`runs/top_first_pass.rst`), so it is not a stage of the flow
+- the top's clock targets on the first GDS, on extracted parasitics:
+  insertion 754.3 ps against 558 ps, registers from 618.3 to 837.3 ps, and
+  the partition clock pins 542 to 694 ps (late, with OCV) where the balance on
+  global routes had put them at 524 to 547 ps; `u_master2`'s pin plus the
+  partition's 258.3 ps is 156.2 ps off the register mean, which is the hold
+  miss at the master ports of partitions 2 and 6. Port skew (64.1 ps at SS against
+  50 ps) and clock slew at the lockup latches (286.6 ps at TT against 60 ps)
+  fail sign-off's `clocks`
 - slew over 320 ps at 228 pins and 15 scan inputs without a port buffer,
   since the scan stage wires them to lockup latches
-- equivalence and the RTL check read the 16 partition scan inputs that the
-  scan stage rewires as differences, because sign-off's `[[inserted]]` names
-  only ports; this is a `tool:` row, and the scan shift simulation stands in
 - hold on `cfg_clk` paths (115 endpoints down to -106.2 ps at SS) and on the
   endpoints whose setup slack held their hold cells short: the flow's
   two-corner sessions misread the generated clock, so these need sessions of
@@ -134,8 +150,9 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   full timing takes 75 to 97 s, so the top uses bulk rounds instead
 - the top's flat timing, which agrees with the top's own run at SS in func
   (setup -368.8 ps both) and fails on that slack (`runs/top_first_pass.rst`)
-- the top's cell count, 84,696 synthesized and 78,637 in the final netlist
-  with buffers and ties aside, against the specification's limit of 60,000
+- the top's cell count, 78,637 in the first GDS's final netlist with buffers
+  and ties aside, against the specification's limit of 60,000; the masks
+  formed ahead of the load add 12,633 cells after synthesis (93,965)
 - the partition's detailed routing time, an hour at 12 threads in the latest
   run, and the top's, 2 h 19 min at 12 threads
 
@@ -150,10 +167,10 @@ Weaknesses found by reasoning and not checked:
 
 ## RTL freeze
 
-The RTL is frozen at commit `706d07d`, whose change to the assertions was
-the last that the sign-off runs called for. From there on, an RTL change
-needs a reason from a report, a review or a failing test, given in its
-commit message.
+The RTL is frozen at commit `4d7b72e`, whose change to the wait masks
+the top's whole sign-off run called for (the grant cone's setup miss). It was
+first frozen at `706d07d`. From there on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 ## Using the repository
 
@@ -171,11 +188,12 @@ the machine. `make model` also needs Debian's `rumur`.
 | `make basanite_xbar-scan` | the top through placement and scan stitching (56 minutes on 3 threads in the latest run, beside the partition's routing) |
 | `make THREADS=8 basanite_xbar-grt` | the top's clock tree and global route, each with its bulk repair rounds (22 and 24 minutes in the latest run) |
 | `make THREADS=12 basanite_xbar-final` | the top's detailed routing, hold swaps, fill, extraction and GDS (2 h 19 min, 12 minutes, 3 minutes and 20 s in the latest run) |
-| `make signoff` | both levels to GDS, their whole sign-off runs and the project's own checks; it fails until both levels pass |
+| `make signoff` | both levels to GDS, their whole sign-off runs side by side and the project's own checks; it fails until both levels pass. `SIGNOFF_OUT` moves the runs' folder, `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`. The top's run took 2 h 8 min at 5 threads, most of it the timing audits |
 | `make check-scan BLOCK=...`, `make check-reset BLOCK=...` | the scan shift and four-state reset simulations of a level's final netlist |
 | `make check-targets`, `make check-flat-timing`, `make check-ir-maps` | the targets that sign-off does not measure, flat timing and the IR maps, on both levels' final databases and sign-off runs |
 | `make BLOCK-picture` | a small PNG of a level in `build/pictures/` (`PICTURE_STAGE=6_final` for the finished layout) |
 | `make model` | the Murphi models (outside CI, about six minutes) |
+| `make check-mask-equivalence`, `make check-mask-equivalence-fault` | the wait masks against those of the RTL before they were formed ahead of the load: random runs of a million cycles a seed and a k-induction proof, and the same harness failing on two planted faults (outside CI; need Verilator, SymbiYosys and yices) |
 | `make check-mutant-proofs`, `make check-mutant-proofs-fault` | the formal proofs of the two surviving mutants, and the same harnesses failing on observable mutants (outside CI, about 23 minutes and 1.5 minutes; need SymbiYosys and yices) |
 | `signoff run signoff/NAME.toml` | the whole sign-off of one level |
 
