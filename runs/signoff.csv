@@ -1,4 +1,22 @@
 name,figure,value
+basanite_xbar,bench_master_read_beats_per_cycle,1
+basanite_xbar,bench_master_write_beats_per_cycle,1
+basanite_xbar,bench_request_latency_cycles,6
+basanite_xbar,bench_single_id_read_beats_per_cycle,0.473
+basanite_xbar,bench_slave_read_beats_per_cycle,4
+basanite_xbar,bench_slave_write_beats_per_cycle,4
+basanite_xbar,cell_area_um2,17547.6
+basanite_xbar,core_area_um2,164315
+basanite_xbar,die_area_um2,166178
+basanite_xbar,excepted_endpoints,0
+basanite_xbar,exceptions,3
+basanite_xbar,hold_slack_ns,-0.115993
+basanite_xbar,period_ns,1
+basanite_xbar,power_mw,127.512
+basanite_xbar,setup_slack_ns,-0.368769
+basanite_xbar,synth_cells,81324
+basanite_xbar,timed_endpoints,96445
+basanite_xbar,wire_length_um,1.47705e+06
 xbar_master,bench_master_read_beats_per_cycle,1
 xbar_master,bench_master_write_beats_per_cycle,1
 xbar_master,bench_request_latency_cycles,6
