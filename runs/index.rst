@@ -670,3 +670,73 @@ detailed routing; the DRC column counts the router's markers.
      - not cleared after 56 rounds
      - not routed
      - 17,696 after the tree
+   * - ``top_first_pass``, equivalence with the partitions' scan inputs held at 0, by hand
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - ``--only equiv,rtl``; both pass, 6 of 6 items each, so the two ``tool:`` rows go
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_first_pass``, targets on sign-off's SS SPEF, by hand
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - ``checks/targets.tcl``; insertion 754.3 ps where placement estimates gave 843.2 ps, so the check now reads ``SIGNOFF_OUT``'s SPEF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_first_pass``, partition clock trim chosen
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - ``flow/basanite_xbar/clock_trim.tcl`` on a copy of ``5_2_eco.odb``; 23 delay cells chosen, pins aimed at 497.4 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_first_pass``, partition clock trim applied, failed
+     - ``basanite_xbar``
+     - ``d0b34ea``
+     - ``clock_trim_apply.tcl``; DRT-1231 at an untouched pin once, then killed for memory twice (28.7 and 33.6 GB)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``grant_masks``, bench, coverage and mutants on the changed RTL
+     - ``basanite_xbar``
+     - ``4d7b72e``
+     - bench 16 of 16 with the figures unchanged; lines 100%, branches 99.4%; mutants pass with a new survivor in the offered-pair compare
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``grant_masks``, alias case (h) and mutants again
+     - ``basanite_xbar``
+     - ``724c7e6``
+     - the survivor caught by alias (h); 29 of 30 caught in the all-modules draw, 20 of 20 controls
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``grant_masks``, mask equivalence
+     - ``basanite_xbar``
+     - ``f10d083``
+     - random runs pass (8 seeds of 1,000,000 cycles) and fail on both planted faults; k-induction not decided in 60 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -118,10 +118,11 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
 - the proof of the masks' equivalence, whose k-induction did not finish in
   an hour, so `make check-mask-equivalence` fails on it after the random
   runs pass
-- hold at the top: -116.0 ps at FF on 1,816 endpoints, at the master ports
-  of the partitions whose clock pins came late (-107.6 ps at SS into
-  `u_master2`) and at core registers' scan inputs fed from `cfg_clk`
-  registers, which a Vt swap cannot mend; the top's ECO stops at 400 swaps
+- hold at the top: -116.0 ps at FF on 1,816 endpoints, 177 of them core
+  registers' scan inputs fed from `cfg_clk` registers (the worst, which a Vt
+  swap cannot mend), 450 the partition inputs behind the late partition
+  clock pins (-107.6 ps at SS into `u_master2`), and 1,189 top register
+  inputs down to -73.5 ps; the top's ECO stops at 400 swaps
   and leaves output ports to their budgets. A trim of the partitions' clock
   chains on the routed layout is chosen by `flow/basanite_xbar/clock_trim.tcl`
   (23 delay cells) but its apply session has not finished
@@ -181,7 +182,7 @@ the machine. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci` | the test command, 19 to 29 minutes on this machine: lock, design, bench and mutants on the RTL; line and branch coverage of both levels; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
+| `make -j4 ci` | the test command, about 10 minutes on this machine (9 min 30 s at `a628d34`): lock, design, bench and mutants on the RTL; line and branch coverage of both levels; the partition through placement with its early sign-off and the floorplan check, and that check failing on a planted fault; the top's early sign-off on its synthesized netlist |
 | `make xbar_master-place` | partition synthesis, floorplan and placement into `build/xbar_master/` (about ten minutes) |
 | `make THREADS=12 xbar_master-final` | the partition through clock tree, global and detailed routing, hold swaps, fill and GDS (65 minutes in the latest run, 2 hours 20 minutes on an earlier machine, most of it detailed routing) |
 | `make xbar_master-abstract` | the partition's LEF and slow, typical and fast Liberty views |
