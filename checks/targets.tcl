@@ -70,15 +70,14 @@ if {[dict get $counts other] > 0} {
   verdict 0 vt_names "every cell L, R or SL" "[dict get $counts other] cells of no known Vt"
 }
 
-# Count the nets that carry routed wires
-proc routed_nets {} {
-  set count 0
+# Tell whether any net carries routed wires
+proc routed {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
-      incr count
+      return 1
     }
   }
-  return $count
+  return 0
 }
 
 # Time the clocks as propagated, on sign-off's parasitics where they exist
@@ -111,7 +110,7 @@ if {[file exists $spef]} {
   close $channel
   verdict [expr {$partial == 0}] parasitics "every routed net annotated from $spef" \
     [expr {$partial < 0 ? "no annotation report" : "$partial drivers partly annotated"}]
-} elseif {[routed_nets] > 0} {
+} elseif {[routed]} {
   # Placement estimates read the clock wires at the platform's 51 ohm/um, so a routed layout is judged on extraction only
   verdict 0 parasitics "sign-off's extracted SS parasitics for a routed database" "$spef is missing"
   finish

@@ -1359,6 +1359,40 @@ module basanite_xbar_tb;
   endfunction
 
   // Alias tracking cases
+  // Send a tracked read and an aliasing write of master 6 in one cycle, and check that the write waits
+  task automatic alias_same_cycle(string name, string title, int read_master, bit [3:0] id, bit [7:0] read_window,
+                                  bit [7:0] write_window, bit [23:0] offset);
+    xbar_transaction read_t;
+    xbar_transaction write_t;
+    bit [31:0] line;
+
+    note($sformatf("alias (%s): %s", name, title));
+
+    // Send both in one cycle, with the read data delayed
+    line = shared_line(offset);
+    read_extra_latency[line] = 40;
+    push_read(read_master, id, address(read_window, offset), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
+    push_write(6, id, address(write_window, offset), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
+    wait_idle(500);
+    read_t = board.find(read_master, 0, id, address(read_window, offset));
+    write_t = board.find(6, 1, id, address(write_window, offset));
+    expect_that(read_t != null && write_t != null, $sformatf("alias (%s): a request was never accepted", name));
+
+    // Check that both arrive together and the write waits for the last read beat
+    if (read_t != null && write_t != null) begin
+      expect_that(read_t.accept_cycle == write_t.accept_cycle,
+                  $sformatf("alias (%s): ports accepted the requests in cycles %0d and %0d, not together", name,
+                            read_t.accept_cycle, write_t.accept_cycle));
+      expect_that(read_t.issue_cycle >= 0 && read_t.issue_cycle < write_t.issue_cycle,
+                  $sformatf("alias (%s): read issued in cycle %0d, write in %0d", name, read_t.issue_cycle,
+                            write_t.issue_cycle));
+      expect_that(write_t.issue_cycle - GRANT_TO_VALID > read_t.slave_done_cycle,
+                  $sformatf("alias (%s): write issued in cycle %0d, read's last beat in %0d", name,
+                            write_t.issue_cycle, read_t.slave_done_cycle));
+    end
+    read_extra_latency.delete(line);
+  endtask
+
   task automatic test_alias();
     xbar_transaction read_x;
     xbar_transaction read_y;
@@ -1367,10 +1401,6 @@ module basanite_xbar_tb;
     xbar_transaction read_r0;
     xbar_transaction read_r1;
     xbar_transaction read_other;
-    xbar_transaction write_c;
-    xbar_transaction read_c;
-    xbar_transaction write_h;
-    xbar_transaction read_h;
     bit [31:0] line;
     int tracked_issued;
     int untracked_issued;
@@ -1451,29 +1481,9 @@ module basanite_xbar_tb;
     end
 
     // (c) a tracked read and an aliasing write reaching the arbiter together
-    if (chosen("c")) begin
-      note("alias (c): tracked read and aliasing write in the same cycle");
-      line = shared_line(24'h00_0600);
-      read_extra_latency[line] = 40;
-      push_read(5, 4'd3, address(W_SHARED_A, 24'h00_0600), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
-      push_write(6, 4'd3, address(W_SHARED_B, 24'h00_0600), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
-      wait_idle(500);
-      read_c = board.find(5, 0, 4'd3, address(W_SHARED_A, 24'h00_0600));
-      write_c = board.find(6, 1, 4'd3, address(W_SHARED_B, 24'h00_0600));
-      expect_that(read_c != null && write_c != null, "alias (c): a request was never accepted");
-      if (read_c != null && write_c != null) begin
-        expect_that(read_c.accept_cycle == write_c.accept_cycle,
-                    $sformatf("alias (c): ports accepted the requests in cycles %0d and %0d, not together",
-                              read_c.accept_cycle, write_c.accept_cycle));
-        expect_that(read_c.issue_cycle >= 0 && read_c.issue_cycle < write_c.issue_cycle,
-                    $sformatf("alias (c): read issued in cycle %0d, write in %0d", read_c.issue_cycle,
-                              write_c.issue_cycle));
-        expect_that(write_c.issue_cycle - GRANT_TO_VALID > read_c.slave_done_cycle,
-                    $sformatf("alias (c): write issued in cycle %0d, read's last beat in %0d", write_c.issue_cycle,
-                              read_c.slave_done_cycle));
-      end
-      read_extra_latency.delete(line);
-    end
+    if (chosen("c"))
+      alias_same_cycle("c", "tracked read and aliasing write in the same cycle", 5, 4'd3, W_SHARED_A, W_SHARED_B,
+                       24'h00_0600);
 
     // (d) a write at its head, and a read accepted earlier that reaches its head later
     if (chosen("d")) begin
@@ -1585,33 +1595,9 @@ module basanite_xbar_tb;
     // Every pair of AR and AW masters has its own compare for heads that load
     // at one edge, so (c) is repeated here for master 0. Window 3 of master 0
     // keeps its standard entry after the model cases.
-    if (chosen("h")) begin
-      note("alias (h): tracked read of master 0 and aliasing write of master 6 in the same cycle");
-
-      // Send both in one cycle, with the read data delayed
-      line = shared_line(24'h00_0700);
-      read_extra_latency[line] = 40;
-      push_read(0, 4'd7, address(W_SHARED_B, 24'h00_0700), 8'd1, 3'd3, BURST_INCR, 3'd0, 0);
-      push_write(6, 4'd7, address(W_SHARED_A, 24'h00_0700), 8'd0, 3'd3, BURST_INCR, 3'd0, 0, DATA_RANDOM);
-      wait_idle(500);
-      read_h = board.find(0, 0, 4'd7, address(W_SHARED_B, 24'h00_0700));
-      write_h = board.find(6, 1, 4'd7, address(W_SHARED_A, 24'h00_0700));
-      expect_that(read_h != null && write_h != null, "alias (h): a request was never accepted");
-
-      // Check that both arrive together and the write waits for the last read beat
-      if (read_h != null && write_h != null) begin
-        expect_that(read_h.accept_cycle == write_h.accept_cycle,
-                    $sformatf("alias (h): ports accepted the requests in cycles %0d and %0d, not together",
-                              read_h.accept_cycle, write_h.accept_cycle));
-        expect_that(read_h.issue_cycle >= 0 && read_h.issue_cycle < write_h.issue_cycle,
-                    $sformatf("alias (h): read issued in cycle %0d, write in %0d", read_h.issue_cycle,
-                              write_h.issue_cycle));
-        expect_that(write_h.issue_cycle - GRANT_TO_VALID > read_h.slave_done_cycle,
-                    $sformatf("alias (h): write issued in cycle %0d, read's last beat in %0d", write_h.issue_cycle,
-                              read_h.slave_done_cycle));
-      end
-      read_extra_latency.delete(line);
-    end
+    if (chosen("h"))
+      alias_same_cycle("h", "tracked read of master 0 and aliasing write of master 6 in the same cycle", 0, 4'd7,
+                       W_SHARED_B, W_SHARED_A, 24'h00_0700);
   endtask
 
   // Point windows 2 and 5 (group 3) and 7 (group 0) of masters 0 to 2 at line L

@@ -15,17 +15,9 @@ formal-mutants:
 	  $(PYTHON) tests/formal/mutate.py $$mutant $(FORMAL_MUTANTS)/$$mutant/xbar_master_request.sv || exit 1; \
 	done
 
-# Run one task, printing its verdict and time. Each task runs up to two
-# solver processes, so tasks run one after another.
-define run_proof
-	@rm -rf $(FORMAL_BUILD)/$(1) $(FORMAL_BUILD)/$(1).log
-	@echo "sby task $(1) -> $(FORMAL_BUILD)/$(1)"
-	@start=$$(date +%s); \
-	$(SBY) -j 2 -f -d $(FORMAL_BUILD)/$(1) $(FORMAL_SBY) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1 || true; \
-	echo "$(1): $$(cat $(FORMAL_BUILD)/$(1)/status 2>/dev/null || echo 'no status') after $$(( $$(date +%s) - start )) s"
-endef
-
-# Run one task of another .sby file into its own folder
+# Run one task of an .sby file into a folder of its own, printing its verdict
+# and time. Each task runs up to two solver processes, so tasks run one after
+# another.
 define run_proof_file
 	@rm -rf $(FORMAL_BUILD)/$(2) $(FORMAL_BUILD)/$(2).log
 	@echo "sby $(1) task $(3) -> $(FORMAL_BUILD)/$(2)"
@@ -33,6 +25,9 @@ define run_proof_file
 	$(SBY) -j 2 -f -d $(FORMAL_BUILD)/$(2) $(1) $(3) > $(FORMAL_BUILD)/$(2).log 2>&1 || true; \
 	echo "$(2): $$(cat $(FORMAL_BUILD)/$(2)/status 2>/dev/null || echo 'no status') after $$(( $$(date +%s) - start )) s"
 endef
+
+# Run one task of the mutant proofs, into the folder of its name
+run_proof = $(call run_proof_file,$(FORMAL_SBY),$(1),$(1))
 
 # Accept only a finished proof or a cover run that reached every goal
 define expect_pass
