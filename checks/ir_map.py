@@ -108,14 +108,20 @@ def git(*words, binary=False):
     return result.stdout
 
 
-# Find the commit whose tracked files match the run's recorded input hashes
-def run_commit(report):
+# Find the commit whose tracked files match the run's recorded input hashes.
+# Later commits often leave those files alone, so only commits made before the
+# run started count. signoff creates .signoff in the run folder as it starts.
+def run_commit(report, folder):
+    if report.get("commit"):
+        return str(report["commit"])[:10]
     tracked = set(git("ls-files").split("\n"))
     inputs = {path: digest for path, digest in report.get("inputs", {}).items() if path in tracked}
     if not inputs:
         raise MapError("the run's report.json lists no input that git tracks, so its commit is not known")
+    marker = os.path.join(folder, ".signoff")
+    started = os.path.getmtime(marker if os.path.isfile(marker) else os.path.join(folder, "report.json"))
     blob_digests = {}
-    for commit in git("rev-list", "--max-count=200", "HEAD").split():
+    for commit in git("rev-list", "--max-count=200", f"--before=@{int(started)}", "HEAD").split():
         listing = git("ls-tree", "-r", commit, "--", *inputs)
         blobs = dict(reversed(re.match(r"\S+ blob (\S+)\t(.*)", line).groups()) for line in listing.splitlines())
         matched = True
@@ -131,8 +137,7 @@ def run_commit(report):
                 break
         if matched:
             return commit[:10]
-    head = git("rev-parse", "--short=10", "HEAD").strip()
-    return f"none of 200 up to {head} (uncommitted inputs)"
+    return "none of 200 before the run (uncommitted inputs)"
 
 
 def colour_of(fractions):
@@ -181,7 +186,7 @@ def write_png(path, image):
         stream.write(chunk(b"IEND", b""))
 
 
-def draw_map(folder, level, rail, commit, supply, limit_pct, picture):
+def draw_map(folder, level, run_name, rail, commit, supply, limit_pct, picture):
     path = os.path.join(folder, "ir", f"{rail}.voltage.csv")
     xs, ys, volts, names = read_voltages(path)
     drops = supply - volts if rail == "VDD" else volts
@@ -208,7 +213,7 @@ def draw_map(folder, level, rail, commit, supply, limit_pct, picture):
 
     lines = [
         f"{level} {rail} static drop at workload power",
-        f"run {folder}, commit {commit}",
+        f"sign-off run {run_name}, commit {commit}",
         f"worst {drops[worst]:.5f} V ({100 * drops[worst] / supply:.3f} percent of {supply:g} V) "
         f"at ({xs[worst]:.2f}, {ys[worst]:.2f}) um",
         f"{len(volts)} nodes, {width_um:.1f} x {height_um:.1f} um ({outline_source})",
@@ -273,6 +278,7 @@ def main():
             level = report.get("top") or report.get("name")
             if not level:
                 raise MapError(f"{report_path} names no level")
+            run_name = report.get("name") or level
             limit_pct = drop_limit_pct(level)
         except (MapError, OSError, ValueError) as error:
             failures.append(str(error))
@@ -281,7 +287,7 @@ def main():
 
         # Draw the maps even when the commit is not known, and fail after
         try:
-            commit = run_commit(report)
+            commit = run_commit(report, folder)
         except (MapError, OSError, subprocess.CalledProcessError) as error:
             failures.append(str(error))
             print(f"ir_map: FAIL {error}")
@@ -289,7 +295,8 @@ def main():
         print(f"ir_map: {folder} is a run of {level} at commit {commit}")
         for rail in RAILS:
             try:
-                draw_map(folder, level, rail, commit, supply, limit_pct, os.path.join(args.pictures, f"{level}_{rail}_ir.png"))
+                draw_map(folder, level, run_name, rail, commit, supply, limit_pct,
+                         os.path.join(args.pictures, f"{level}_{rail}_ir.png"))
                 drawn += 1
             except (MapError, OSError) as error:
                 failures.append(str(error))

@@ -3,11 +3,12 @@ Basanite-XBAR design review
 
 The plan of Basanite-XBAR was checked against the requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
-Cases R1 to R7 and the lesser points come from that check. R8 was found while
-the specification was written, and R9 to R12 later. Each fault below has a
-failing case that can be shown, and the Basanite-XBAR specification carries
-every fix. Run names refer to the testbench runs in the specification,
-section Verification.
+Cases R1 to R7 and the lesser points come from that check. A second review
+of the plan worked four more cases, kept here as R9 with R11 (its case 1),
+R10 (case 2), R13 (case 3) and R8 (case 4). R12 was found later. Each fault
+below has a failing case that can be shown, and the Basanite-XBAR
+specification carries every fix or states the limit. Run names refer to the
+testbench runs in the specification, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,31 @@ section Verification.
        never to interleave a read and a write of one line.
      - Murphi message model (``message_later_read`` fails without the bank
        rule), ``alias`` (M4, with a bank that keeps line order)
+   * - R13
+     - Master 0 alone reads consecutive 256-byte lines with one ID at a slave
+       latency of 24. Each burst waits until the previous one has returned,
+       so the port gets 0.473 beats per cycle. The specification asks 1.0 of
+       one master alone and names no ID condition.
+     - high
+     - None in this release. The figure stands as a miss in the README and
+       the integration notes, which tell software to spread its IDs over the
+       banks. A fix needs return storage in each partition, reserved before
+       a read is issued and sized for the round trip, about 4,900 cells and
+       1,390 um2 (below).
+     - ``single_id``
+   * - R14
+     - A core reset of one edge in mid-traffic. The top leaves reset one edge
+       before the partitions and takes the AR, AW, W beat and credits that a
+       partition sent at its last edge. The AR reaches a slave after the
+       reset, the W beat joins the master's next write, and the extra W
+       credit overruns the W buffer at the spine centre. After two edges the
+       spine is clean, but a master port still offers an R or B beat from
+       before the reset at the first edge with ``rst_n`` high.
+     - medium
+     - The core reset must be held low for at least three rising edges of
+       ``clk``, because the master ports fall quiet only at the third edge.
+     - ``core_reset`` (eight resets of three edges in mid-traffic; it fails
+       with ``+reset_cycles=2`` and ``+reset_cycles=1``)
    * - L1
      - A table write with partial strobes would write the unstrobed bytes
        with stale data, because the SRAM has no write mask.
@@ -183,3 +209,37 @@ section Verification.
      - The grant reads only registers beside the arbiters, and the long
        wires sit in the transport cycles.
      - sign-off timing in func and shift at both levels
+
+Cost of a single-ID fix
+-----------------------
+
+A partition that streams one ID at full rate must issue each read before the
+previous one has returned and hold the returning beats until they can be
+handed over in order. Each read would reserve its beats in a return buffer
+before it leaves the queue, so that a slave never waits for room behind
+another.
+
+A read slot's round trip at a slave latency of 24 cycles, the most that the
+one-master target covers, is about 36 cycles. The request takes 5 cycles from
+the queue to the slave port (cycles 1 to 6 of the latency budget), the bank
+24, the response crossbar 3 back to the partition, and the partition's input
+and output registers 2. Returning the slot to the reservation count takes 2
+more, as in the credit loops. The measured rate agrees, because 32 beats at
+0.473 a cycle take 67.7 cycles, of which 32 move data and about 36 wait.
+
+.. code-block:: text
+
+   beats       36 (round trip) + 32 (the next burst, reserved whole) = 68
+   flip-flops  68 x 67 bits (data 64, response 2, last 1) = 4,556
+   added       4,556 - 16 x 71 (the read data buffer it replaces) = 3,420
+   cells       3,420 x 430 / 300 (queue storage, QUEUE_DEPTH steps) = 4,900
+   area        3,420 x 0.3645 um2 (SDFHx1) + 1,480 x 0.094 um2 = 1,390 um2
+
+The ratio of cells to flip-flops is that of the partition's queues, where
+each step of two entries adds about 300 flip-flops and 430 cells. The other
+cells take the partition's mean of 0.094 um2 outside its flip-flops at
+synthesis. With the 12% allowance for repair and the clock tree, 1,560 um2 of
+cells at 53% needs about 2,940 um2 more core in each partition. The partition
+would then grow from 10,252 um2 to about 13,200 um2 and the die by at least
+8 x 2,940 = 23,500 um2, past both outline goals. The top's R credit counters
+would count to 68 instead of 16, which costs a few cells.

@@ -154,13 +154,18 @@ waits until they complete (Basanite-XBAR specification, section Ordering).
 - To stream across the banks at full rate, use one ID per bank, or one ID
   per outstanding line. The translation keeps ``addr[23:0]``, so the bank of
   a request is ``addr[9:8]``, and a core can choose the ID from those bits.
-- A stream of 256-byte bursts over consecutive lines with a single ID gets
-  about one burst in flight. The ``single_id`` run of the testbench measures
-  that rate.
 - Tracked reads (alias group not 0) and untracked reads of one ID also wait
   for each other. Use separate IDs for the two kinds.
 - At most 31 transactions of one ID may be outstanding. Further requests of
   that ID wait.
+
+A master port that streams with a single ID does not reach its full rate.
+The specification asks one master alone for one read beat and one write beat
+per cycle and names no ID condition, but a stream of 256-byte bursts over
+consecutive lines with one ID has one burst in flight at a time. The
+``single_id`` run of the testbench measures 0.473 beats per cycle at a slave
+latency of 24 cycles, and this release does not change it. You get the full
+rate by spreading IDs over the banks as described above.
 
 Bank controller requirements
 ----------------------------

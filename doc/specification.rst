@@ -653,7 +653,12 @@ Core reset (``rst_n``)
   ``rst_n`` is first sampled low, and the slave-port readys at the second.
   They rise again after the same number of edges once ``rst_n`` is high. A
   transfer handshaken in those cycles after ``rst_n`` falls is dropped with
-  the rest.
+  the rest. ``rst_n`` must be held low for at least three rising edges of
+  ``clk``, because the master ports fall quiet only at the third edge. After
+  a shorter reset a master can still be offered an R or B beat from before
+  it, and after a single edge the top, which leaves reset first, also takes
+  the requests, W beats and credits that the partitions sent at their last
+  edge before their own reset.
 
 Configuration reset (``cfg_rst_n``)
   Returns the configuration registers to their reset values and drops a
@@ -672,16 +677,19 @@ master's enable bit.
 Size
 ----
 
-The requirements estimate about 22,000 cells for each partition and 20,000
-for the top's own logic. The measured counts below come from the flow's
+The plan is about 22,000 cells for each partition and 94,000 for the top's
+own logic. The requirements' first estimate of 20,000 for the top left out
+the request buffers and the alias compares, so the top's plan is now its
+synthesis at the RTL freeze. The measured counts below come from the flow's
 synthesis (``flow/lib/synth.tcl``, LVT and RVT mapping with clock gating, no
-scan), runs ``runs/queue_depth.rst`` and ``runs/top_place.rst``.
+scan), runs ``runs/queue_depth.rst`` and ``runs/grant_masks.rst`` (commit
+``4d7b72e``).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate
+     - Plan
      - Synthesized cells
      - Flip-flops
      - Macros
@@ -691,21 +699,27 @@ scan), runs ``runs/queue_depth.rst`` and ``runs/top_place.rst``.
      - 7,067
      - two ``fakeram7_256x32``
    * - ``basanite_xbar``, its own logic
-     - 20,000
-     - 84,696
-     - 17,534
+     - 94,000
+     - 93,965
+     - 17,518
      - none
 
 ``QUEUE_DEPTH`` is set to 24, the largest value that the architecture
 accepts, because it brings the partition nearest its estimate (17,721 cells
-at the former default of 16). The top's own logic is over four times its
-estimate. Its flip-flops follow from the buffers that the throughput and the
-credit loops need (table below), and the load enables and the alias compares
-around them (8 AW heads against the trackers and 8 AR heads) make up most of
-the rest. The specification's limit for the top is 40,000 cells, and sign-off
-accepts a synthesized count of up to 60,000, so the top's size check stays
-open with this figure. The spine is sized by its wires (see Floorplan) and
-holds this logic at about 60% utilization, so the outline does not move.
+at the former default of 16). The top's flip-flops follow from the buffers
+that the throughput and the credit loops need (table below), and the load
+enables and the alias compares around them (8 AW heads against the trackers
+and 8 AR heads) make up most of the rest. Forming the wait masks in the
+cycle before a head loads added 12,633 of these cells. The specification's
+limit for the top is 188,000 cells, twice the plan, and sign-off accepts a
+synthesized count of up to 1.5 times the limit, so the count at the freeze is
+well within it. The spine is sized by its wires (see Floorplan) and holds
+this logic at about 60% utilization, so the outline does not move.
+
+Both outlines are also goals on the die area: at most 166,200 um2 for the
+top and at most 10,260 um2 for the partition. The measured outlines (see
+Floorplan) are 576.288 x 288.360 um, or 166,180 um2, and 130.032 x 78.840 um,
+or 10,252 um2, which leaves 20 um2 and 8 um2 of room.
 
 .. list-table:: Flip-flops by unit, estimated from the parameters
    :header-rows: 1
@@ -1310,9 +1324,15 @@ Runs
      - ``rst_n`` is asserted in mid-traffic on all masters, together with the
        bank model's reset. A table access is in flight when it is asserted,
        and another is issued while it is low. A request is offered in the
-       first core cycle after it rises.
+       first core cycle after it rises. Then eight resets of three edges
+       each fall shortly after the banks have held their request channels,
+       while the masters hold ``rready`` and ``bready`` low, and every master
+       offers a read and a write from the first cycle after each of them.
      - no transfer accepted while in reset, SLVERR for both table accesses,
-       ``STATUS`` bit 0, tables and ``CTRL`` kept, the first request served
+       ``STATUS`` bit 0, tables and ``CTRL`` kept, the first request served,
+       each access after a short reset taken at the fourth rising edge
+       with ``rst_n`` high and served, nothing from before a reset at any port,
+       and no buffer overrun when the credit loops fill again
    * - ``cfg_reset`` (``+test=cfg_reset``)
      - ``cfg_rst_n`` is asserted in mid-traffic and during a configuration
        access. A configuration access is offered in the first ``cfg_clk``

@@ -709,6 +709,11 @@ module basanite_xbar_tb;
   localparam int DATA_ALTERNATING = 1;
   localparam int DATA_RANDOM_STROBE = 2;
 
+  // Rising edges of clk for which a core reset must be held. The master
+  // ports fall quiet only at the third edge, because the reset passes the
+  // top's register and then the partition's.
+  localparam int SHORTEST_CORE_RESET = 3;
+
   // Measurement window
   localparam int WARM_UP_CYCLES = 256;
   localparam int WINDOW_CYCLES = 1024;
@@ -2674,6 +2679,7 @@ module basanite_xbar_tb;
     longint release_cycle;
     xbar_transaction transaction;
     int cut_count[2];
+    int reset_length;
 
     cut_count[0] = 0;
     cut_count[1] = 0;
@@ -2794,6 +2800,182 @@ module basanite_xbar_tb;
     note($sformatf("%0d cut-off table accesses completed, %0d of them with SLVERR", cut_count[0] + cut_count[1],
                    cut_count[1]));
     expect_that(cut_count[0] > 0 && cut_count[1] > 0, "the core resets did not cut a table access off");
+
+    // Shortest core resets, or another length given by +reset_cycles
+    if (!$value$plusargs("reset_cycles=%d", reset_length))
+      reset_length = SHORTEST_CORE_RESET;
+    short_core_resets(reset_length);
+  endtask
+
+  // Requests, W beats and responses inside the block, as the ports have seen them
+  //
+  // A request counts once it is three cycles past its handshake without
+  // reaching a slave port, since a request that takes the bypass is in its
+  // request buffer at the spine centre by then.
+  function automatic void count_in_flight(longint since, output int reads, output int writes, output int w_beats,
+                                          output int r_beats, output int b_responses);
+    xbar_transaction transaction;
+    bit forwardable;
+    reads = 0;
+    writes = 0;
+    w_beats = 0;
+    r_beats = 0;
+    b_responses = 0;
+    foreach (board.history[i]) begin
+      transaction = board.history[i];
+      if (transaction.accept_cycle <= since || transaction.master_done_cycle >= 0)
+        continue;
+      forwardable = 0;
+      foreach (transaction.outcomes[j])
+        forwardable |= transaction.outcomes[j].forwarded;
+      if (!forwardable)
+        continue;
+      if (transaction.issue_cycle < 0 && cycle - transaction.accept_cycle >= 3) begin
+        if (transaction.request.write)
+          writes++;
+        else
+          reads++;
+      end
+      if (transaction.request.write) begin
+        w_beats += transaction.wdata.size() - transaction.slave_w_beats;
+        if (transaction.slave_b_seen)
+          b_responses++;
+      end else
+        r_beats += transaction.rdata.size() - transaction.master_beats;
+    end
+  endfunction
+
+  // Core resets of a few edges in mid-traffic, each followed by accesses in the first cycle the ports accept
+  task automatic short_core_resets(int length);
+    longint since;
+    longint release_edge;
+    int reads;
+    int writes;
+    int w_beats;
+    int r_beats;
+    int b_responses;
+    int quiet_rounds;
+    int total_w_beats;
+    int total_r_beats;
+    int total_b_responses;
+    bit [ID_BITS-1:0] probe_id;
+    bit [31:0] probe_address;
+    xbar_transaction transaction;
+
+    note($sformatf("core resets of %0d rising edges in mid-traffic", length));
+    for (int k = 0; k < NUM_SLAVES; k++) begin
+      read_latency_min[k] = 4;
+      read_latency_max[k] = 24;
+      write_latency_min[k] = 4;
+      write_latency_max[k] = 24;
+    end
+    for (int m = 0; m < NUM_MASTERS; m++) begin
+      rready_low_percent[m] = 20;
+      bready_low_percent[m] = 20;
+      w_waits_for_aw[m] = m % 2 == 0;
+    end
+    watchdog_limit = cycle + 20000;
+    since = cycle;
+    quiet_rounds = 0;
+    total_w_beats = 0;
+    total_r_beats = 0;
+    total_b_responses = 0;
+
+    for (int round = 0; round < 8; round++) begin
+      probe_id = ID_BITS'(round % 4);
+      probe_address = address(W_PRIVATE, {8'h5A, 8'(round), 8'h40});
+
+      // Hold the banks' request channels, so the request buffers fill behind the slave port queues
+      traffic_stop = 0;
+      fork
+        random_traffic(8'hFF, 100000, 1);
+      join_none
+      wait_cycles(120);
+      foreach (stall_requests[k])
+        stall_requests[k] = 1;
+      wait_cycles(24);
+      foreach (stall_requests[k])
+        stall_requests[k] = 0;
+
+      // Hold the masters' R and B channels, so responses wait inside the block
+      wait_cycles(16);
+      foreach (stall_responses[m])
+        stall_responses[m] = 1;
+      wait_cycles(4 + round);
+
+      // Stop the traffic a cycle ahead, so that nothing is queued in front of the accesses after the reset
+      traffic_stop = 1;
+      @(negedge clk);
+      count_in_flight(since, reads, writes, w_beats, r_beats, b_responses);
+      note($sformatf("reset %0d: %0d ARs and %0d AWs between the ports, %0d W beats, %0d R beats and %0d B in flight",
+                     round, reads, writes, w_beats, r_beats, b_responses));
+      if (reads == 0 || writes == 0)
+        quiet_rounds++;
+      total_w_beats += w_beats;
+      total_r_beats += r_beats;
+      total_b_responses += b_responses;
+
+      // Assert the reset for exactly length rising edges, and reset the reference with it
+      rst_n = 0;
+      board.flush();
+      repeat (length) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1;
+      foreach (stall_responses[m])
+        stall_responses[m] = 0;
+
+      // Offer a read and a write on every master before the ports can take them
+      for (int m = 0; m < NUM_MASTERS; m++) begin
+        push_read(m, probe_id, probe_address, 8'd3, 3'd3, BURST_INCR, 3'd1, 0);
+        push_write(m, probe_id, probe_address, 8'd3, 3'd3, BURST_INCR, 3'd1, 0, DATA_RANDOM);
+      end
+      @(posedge clk);
+      release_edge = cycle;
+      since = cycle;
+
+      // Check that each port takes its access at the third edge after the first one that samples rst_n high
+      for (int m = 0; m < NUM_MASTERS; m++)
+        for (int write = 0; write < 2; write++) begin
+          await_transaction(m, write[0], probe_id, probe_address, transaction);
+          if (transaction != null)
+            expect_that(transaction.accept_cycle == release_edge + 3,
+                        $sformatf("master %0d took %s in cycle %0d, expected %0d", m, transaction.describe(),
+                                  transaction.accept_cycle, release_edge + 3));
+        end
+
+      // Fill every credit loop again, so a credit left over from before the reset would overrun a buffer
+      traffic_stop = 0;
+      fork
+        random_traffic(8'hFF, 100000, 1);
+      join_none
+      wait_cycles(30);
+      foreach (stall_requests[k])
+        stall_requests[k] = 1;
+      foreach (stall_responses[m])
+        stall_responses[m] = 1;
+      wait_cycles(40);
+      foreach (stall_requests[k])
+        stall_requests[k] = 0;
+      foreach (stall_responses[m])
+        stall_responses[m] = 0;
+      wait_cycles(60);
+      traffic_stop = 1;
+      wait_idle(4000);
+
+      // Check that every access after the reset completed
+      for (int m = 0; m < NUM_MASTERS; m++)
+        for (int write = 0; write < 2; write++) begin
+          transaction = board.find(m, write[0], probe_id, probe_address);
+          expect_that(transaction != null && transaction.master_done_cycle >= 0,
+                      $sformatf("master %0d: the %s offered after reset %0d did not complete", m,
+                                write ? "write" : "read", round));
+        end
+      note($sformatf("reset %0d released in cycle %0d, accesses after it completed", round, release_edge));
+    end
+
+    expect_that(quiet_rounds == 0, $sformatf("%0d resets found no AR or no AW between the ports", quiet_rounds));
+    expect_that(total_w_beats > 0 && total_r_beats > 0 && total_b_responses > 0,
+                "the resets found no W beat, R beat or B response in flight");
   endtask
 
   // Configuration reset alone in mid-traffic
