@@ -81,7 +81,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 	@mkdir -p build/$(1)/reports
 	$$(call run_tool,env $$($(1)_ENV) $$($(1)_EARLY_ENV) $$(OPENROAD) -no_init -exit flow/lib/floorplan.tcl,build/$(1)/logs/2_floorplan.log)
 
-build/$(1)/3_place.key: build/$(1)/2_floorplan.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/place.tcl \
+build/$(1)/3_place.key: build/$(1)/2_floorplan.odb $$($(1)_SDC_FUNC) flow/lib/setup.tcl flow/lib/place.tcl $$(wildcard flow/$(1)/placement_plan.tcl) \
 		flow/lib/report.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl FORCE
 	$$(call write_key,$(1) place)
 

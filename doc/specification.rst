@@ -817,28 +817,73 @@ at every corner.
 Spine
 ^^^^^
 
-The spine holds the top's logic in three bands.
+The spine holds the top's logic in bands along its length, and a thin strip
+along each partition's spine edge. The plan follows the request pipeline's
+cycle budgets (see Latency budget).
+
+- Cycle 2 is the longest wire that ends in logic. It carries each
+  partition's request into its buffer and through the compares of the
+  offered entry with every head of the other kind and every tracker entry.
+  The compares need all heads and trackers, so they share one band with
+  them, and that band is centred on the die's north-south mid-line. The
+  requests of partitions 0 and 4 then cross as much spine as those of
+  partitions 3 and 7.
+- Cycles 3 and 4 stay inside the centre band, because the grant and the
+  payload multiplexers read only the heads, masks, trackers and issue
+  registers.
+- Cycle 5 carries no logic, so the slave port queues and slices can stand at
+  the east end, beside their pins, up to 160 um from the band.
+- The R and B return crosses the spine in one cycle from the arbiters at the
+  east end into a register beside its partition, so that register stands in
+  the strip along its partition's spine edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Band
+     - Place
      - Contents
-     - Length (first estimate)
+     - Target density
    * - west end
-     - clock multiplexer, configuration clock gate, reset registers,
-       configuration slave and table sequencer, first and last scan registers
-     - 30 um
-   * - centre, on the die's north-south mid-line
-     - request buffers, issue registers, arbiters, alias trackers, payload
-       multiplexers, W buffers, W order and route queues
-     - 120 um
+     - 20 um from the core's west edge
+     - clock multiplexer, configuration clock gate, configuration slave and
+       the configuration registers
+     - as placed, under 5%
+   * - centre
+     - centred on the mid-line, as long as its cells need at the target
+       density (209 um, from x = 183 to 392 um)
+     - request buffers and their heads, offered-entry compares and wait
+       masks, trackers, arbiters and grants, issue registers, payload
+       multiplexers and crossbar output registers, W buffers, W order and
+       route queues, the table sequencer, which reads every partition's
+       table port
+     - 50%
    * - east end
-     - slave port queues and slices, R and B input registers, R and B arbiters
-     - 40 um
+     - from the centre band to the core's east edge
+     - slave port queues and slices, slave port registers, R and B input
+       registers and R and B arbiters
+     - as placed, about 18%
+   * - return strips
+     - 4.32 um high along each partition's spine edge, over its column
+     - that master's R and B registers and the credits into its partition
+     - as placed, about 7%
 
-Each master's R and B registers stand beside the east side of its partition's
-column, where the beat leaves the spine for the partition.
+The centre band's density leaves room for the compares' wires and for the
+repair and clock tree buffers, which took the trial build of the changed
+masks from 93,965 cells after synthesis to 124,601 after the tree. On the first layout the placer
+packed the same logic between x = 280 and 560 um at 57 to 63%, and global
+routing did not converge (``runs/grant_masks.rst``). The spine between the
+west end and the centre band holds no planned cells. It carries the western
+partitions' buses, and the repair may place buffers there.
+
+``flow/basanite_xbar/placement_plan.tcl`` puts the plan into global
+placement. A register joins its band by its place in the hierarchy, and a
+register outside the named units joins the units of the registers that it
+feeds within four gates. One that feeds only a partition is that master's
+return register. A gate joins the band of the nearest register that it
+feeds. Each band is a region of its own during global placement, filled to
+its own utilization, and the regions are dropped afterwards, so that later
+buffers and moves are free.
 
 Main sizes
 ^^^^^^^^^^

@@ -64,3 +64,11 @@ set max_slvt_share 0.28
 
 # Buffer between each port and its logic, placed with the cells
 set port_buffer BUFx2_ASAP7_75t_R
+
+# Spine placement plan
+# Design repair may buffer the nets into the port buffers, since the plan can
+# put a port's driver well away from its pin (RSZ-3006 on a slave port ready).
+set port_buffers_in_design_repair 1
+set centre_density 0.50
+set return_band_um 4.32
+set west_band_um 20.0

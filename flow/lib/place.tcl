@@ -4,8 +4,16 @@ source flow/lib/setup.tcl
 load_stage $build_dir/2_floorplan.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $place_density
+# Place globally, driven by timing, or in the regions of the level's plan
+set global_placement_args [list -timing_driven -density $place_density]
+set placement_plan flow/$block/placement_plan.tcl
+if {[file exists $placement_plan]} {
+  source $placement_plan
+}
+global_placement {*}$global_placement_args
+if {[file exists $placement_plan]} {
+  release_placement_plan
+}
 
 # Free the test ports that the functional constraints hold constant
 # Held at 0, the scan enable's net of several thousand pins would stay
@@ -78,7 +86,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend port_buffers [$inst getName]
   }
 }
-set_dont_touch [get_cells $port_buffers]
+if {![info exists port_buffers_in_design_repair]} {
+  set_dont_touch [get_cells $port_buffers]
+}
 puts "Port buffers: [llength $port_buffers]"
 
 # Repair slew, capacitance, fanout and wire length
@@ -88,6 +98,7 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+set_dont_touch [get_cells $port_buffers]
 
 # Repair setup, with SLVT allowed from here on
 foreach flavour $repair_flavours {

@@ -1,0 +1,262 @@
+# Spine placement plan
+
+set db_block [ord::get_db_block]
+
+# Name the plan's unit of a register from its place in the hierarchy
+proc plan_unit {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^u_request_network\.((ar|aw)_cross_request|g_slave\[\d+\]\.u_(ar|aw)_mux)} $name]} {
+    return centre
+  }
+  if {[regexp {^(u_request_network\.g_slave\[\d+\]\.u_(ar|aw|w)_queue|slv\d+_|u_response_network)\.?} $name]} {
+    return east
+  }
+  if {[regexp {^u_request_network\.} $name]} {
+    return centre
+  }
+  if {[regexp {^u_(config\.u_slave|clock_control)\.} $name]} {
+    return west
+  }
+  if {[regexp {^u_config\.} $name]} {
+    return centre
+  }
+  return ""
+}
+
+# Find the partitions by the master port that each one drives
+set partition_of [dict create]
+set partition_box [dict create]
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach bterm [[[$inst findITerm mst_awvalid] getNet] getBTerms] {
+    regexp {^mst(\d+)_} [$bterm getName] -> index
+  }
+  dict set partition_of $inst $index
+  dict set partition_box $index [$inst getBBox]
+}
+
+# Read the spine from the partition rows
+set spine_bottom 0
+set spine_top [[$db_block getDieArea] yMax]
+dict for {index box} $partition_box {
+  if {$index < 4} {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  }
+}
+set core [$db_block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# List what a register feeds through up to four gates: partitions by index,
+# and registers by the unit of their name
+proc fed_by {register} {
+  global partition_of
+  set fed {}
+  set frontier [list $register]
+  set seen [dict create $register 1]
+  for {set level 0} {$level < 5 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set gate [$load getInst]
+          if {[$load isOutputSignal] || [dict exists $seen $gate]} {
+            continue
+          }
+          dict set seen $gate 1
+          if {[dict exists $partition_of $gate]} {
+            lappend fed [dict get $partition_of $gate]
+          } elseif {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$gate getMaster] getName]]} {
+            lappend fed [plan_unit [$gate getName]]
+          } else {
+            lappend next $gate
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $fed
+}
+
+# Sort the registers into units
+# Registers outside the named units go with the units that they feed. One that
+# feeds one partition alone is that master's return register, and one that
+# feeds only other such registers stays at the west end with the control.
+set unit_of [dict create]
+set registers {}
+set west_registers {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set unit [plan_unit [$inst getName]]
+  if {$unit eq "" && [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+    set fed [fed_by $inst]
+    set partitions [lsort -unique [lsearch -all -inline -regexp $fed {^\d+$}]]
+    set counts [dict create]
+    foreach target [lsearch -all -inline -regexp $fed {^[a-z]+$}] {
+      dict incr counts $target
+    }
+    if {[dict size $counts] > 0} {
+      set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    } elseif {[llength $partitions] == 1} {
+      set unit return$partitions
+    } else {
+      set unit west
+      lappend west_registers [$inst getName]
+    }
+  }
+  if {$unit ne ""} {
+    dict set unit_of $inst $unit
+    lappend registers $inst
+  }
+}
+puts "Registers of the top's own control at the west end: [llength $west_registers]"
+
+# Give each gate the unit of the nearest register that it feeds
+# Each net is followed once, since the scan enable alone reaches every register.
+set frontier $registers
+set followed [dict create]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    set unit [dict get $unit_of $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || [[$iterm getMTerm] getName] eq "CLK" || [dict exists $followed $net]} {
+        continue
+      }
+      dict set followed $net 1
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if {[$driver isOutputSignal] && ![dict exists $unit_of $gate] && ![[$gate getMaster] isBlock]} {
+          dict set unit_of $gate $unit
+          lappend next $gate
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Give the gates that feed only partitions the unit of their driver
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$db_block getInsts] {
+    if {[dict exists $unit_of $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [dict exists $unit_of [$driver getInst]]} {
+          dict set unit_of $inst [dict get $unit_of [$driver getInst]]
+          set changed 1
+          break
+        }
+      }
+      if {[dict exists $unit_of $inst]} {
+        break
+      }
+    }
+  }
+}
+
+# Add up each unit's cell area
+set unit_area [dict create]
+set members [dict create]
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  if {![dict exists $unit_of $inst]} {
+    error "no placement unit for [$inst getName] ([[$inst getMaster] getName])"
+  }
+  set unit [dict get $unit_of $inst]
+  set master [$inst getMaster]
+  dict incr unit_area $unit [expr {[$master getWidth] * [$master getHeight]}]
+  dict lappend members $unit $inst
+}
+
+# Size the bands
+# The centre band is centred on the die's middle, so that the requests of the
+# outer partitions cross equal lengths of spine in cycle 2, and is as long as
+# its cells need at the plan's density. The return registers take a thin strip
+# along each partition's spine edge.
+set band_bottom [expr {$spine_bottom + round($return_band_um * $dbu)}]
+set band_top [expr {$spine_top - round($return_band_um * $dbu)}]
+set band_height [expr {$band_top - $band_bottom}]
+set centre_length [expr {round([dict get $unit_area centre] / ($centre_density * $band_height))}]
+set centre_west [expr {$middle - $centre_length / 2}]
+set centre_east [expr {$middle + $centre_length / 2}]
+set west_length [expr {max(round($west_band_um * $dbu), round([dict get $unit_area west] / ($centre_density * $band_height)))}]
+set boxes [dict create \
+  west [list [$core xMin] $band_bottom [expr {[$core xMin] + $west_length}] $band_top] \
+  centre [list $centre_west $band_bottom $centre_east $band_top] \
+  east [list $centre_east $band_bottom [$core xMax] $band_top]]
+dict for {index box} $partition_box {
+  if {$index < 4} {
+    dict set boxes return$index [list [$box xMin] $band_top [$box xMax] $spine_top]
+  } else {
+    dict set boxes return$index [list [$box xMin] $spine_bottom [$box xMax] $band_bottom]
+  }
+}
+
+# Lift the edge bands' soft blockages while the regions hold the cells
+# Global placement counts every blockage of the core against each region.
+set lifted_blockages {}
+foreach blockage [$db_block getBlockages] {
+  set box [$blockage getBBox]
+  lappend lifted_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+
+# Create one region and group a unit
+puts "Spine placement plan"
+foreach unit [lsort [dict keys $members]] {
+  lassign [dict get $boxes $unit] x1 y1 x2 y2
+  set region [odb::dbRegion_create $db_block plan_$unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region plan_$unit]
+  foreach inst [dict get $members $unit] {
+    $group addInst $inst
+  }
+  set area [expr {double([dict get $unit_area $unit]) / ($dbu * $dbu)}]
+  puts [format "  %-8s %6d cells %8.1f um2 in x %.1f to %.1f, y %.1f to %.1f um, %.0f%%" $unit \
+    [llength [dict get $members $unit]] $area [expr {$x1 / $dbu}] [expr {$x2 / $dbu}] \
+    [expr {$y1 / $dbu}] [expr {$y2 / $dbu}] [expr {100.0 * $area * $dbu * $dbu / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+
+# Fill each region evenly, without timing
+# The timing-driven rounds add buffers that join no region and find no room
+# outside them, and the placement diverged (GPL-0307). Timing repair follows
+# placement anyway.
+set global_placement_args {-density uniform}
+
+# Drop the regions and restore the blockages once global placement is done
+proc release_placement_plan {} {
+  global db_block lifted_blockages
+  foreach group [$db_block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  foreach box $lifted_blockages {
+    [odb::dbBlockage_create $db_block {*}$box] setSoft
+  }
+}
