@@ -184,7 +184,6 @@ basanite_xbar_EARLY_ENV := PARTITION_VIEWS=build/xbar_master/place_views
 # The top stitches its chains through the partitions' chains before its tree
 basanite_xbar_CTS_SOURCE := 3_scan
 
-# The top's detailed routing goes on with the markers that remain
 basanite_xbar_ROUTE_SCRIPT := flow/basanite_xbar/detail_route.tcl
 basanite_xbar_ECO_SCRIPT := flow/basanite_xbar/eco.tcl
 

@@ -600,8 +600,14 @@ A lockup latch (``DLLx1``, transparent while its clock is low) sits on each
 top chain where it enters a partition and where it leaves it. The latch takes
 the clock of the register that feeds it, so skew between the top's tree and a
 partition's tree cannot cause a hold failure while shifting. The first and
-last register of every top chain stand beside the scan pins on the west edge,
-because ``scan_in`` and ``scan_out`` are also timed in ``func``.
+last register of every top chain are ``clk`` registers that stand near the
+scan pins on the west edge, because ``scan_in`` and ``scan_out`` are also
+timed in ``func``. Each port reaches its chain through a buffer. A chain's
+``cfg_clk`` registers come together just before its partition, so the entry
+latch takes ``cfg_clk`` and is the only place where the chain leaves that
+clock. ``cfg_clk`` reaches its registers earlier than ``clk``, and direct
+links from ``cfg_clk`` to ``clk`` registers missed hold at FF on the first
+layout.
 
 Every clock gate in the block is an ``ICGx1`` behind the wrapper
 ``xbar_clock_gate``, with ``scan_en`` on its test enable. Every gate therefore

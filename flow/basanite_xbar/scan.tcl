@@ -114,6 +114,20 @@ foreach inst [$db_block getInsts] {
 }
 puts "Top scan flip-flops: [llength $flops], partitions: [dict size $partitions], chains: $chain_count"
 
+# Find the flip-flops on the configuration clock
+# cfg_clk reaches its registers ahead of clk (629.9 against 754.3 ps on
+# average at SS on the first routed top), and direct links from them to clk
+# flip-flops missed hold by up to 116 ps at FF. A chain therefore holds its
+# cfg_clk flip-flops together just ahead of its partition, so that the lockup
+# latch into the partition, on the clock of the flip-flop before it, is the
+# only place where the chain leaves cfg_clk.
+set gated_clock cfg_clk
+set gated_flops [dict create]
+foreach cell [all_registers -clock $gated_clock -edge_triggered -cells] {
+  dict set gated_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+puts "Flip-flops on $gated_clock: [dict size $gated_flops]"
+
 # Note the setup slack before stitching
 estimate_parasitics -placement
 set setup_before [sta::worst_slack -scene slow -max]
@@ -139,7 +153,8 @@ proc pin_location {inst name} {
 
 # Pick the first and last flip-flop of every chain beside its ports
 # Each port takes the nearest free flip-flop, the closest pairs first, because
-# scan_in and scan_out are timed in func too.
+# scan_in and scan_out are timed in func too. Both are clk flip-flops, since
+# a chain's cfg_clk flip-flops stand together before its partition.
 set pairs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach {end port} [list first "$chain_in_port\[$chain\]" last "$chain_out_port\[$chain\]"] {
@@ -147,6 +162,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set nearby {}
     foreach flop $flops {
       lassign $flop name x y
+      if {[dict exists $gated_flops $name]} {
+        continue
+      }
       lappend nearby [list [expr {abs($x - $port_x) + abs($y - $port_y)}] $name $chain $end]
     }
     lappend pairs {*}[lrange [lsort -integer -index 0 $nearby] 0 [expr {2 * $chain_count}]]
@@ -243,7 +261,8 @@ proc serpentine {members eastward rising} {
 }
 
 # Order each chain: out to its partition along the half of its group nearer the
-# partition, and back along the other half
+# partition, and back along the other half, with its cfg_clk flip-flops taken
+# out of both halves and put last before the partition
 set orders [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set index [expr {$chain / $per_partition}]
@@ -255,8 +274,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set half [expr {([llength $group] + 1) / 2}]
   set head [serpentine [lrange $group 0 [expr {$half - 1}]] 1 $north]
   set tail [serpentine [lrange $group $half end] 0 [expr {!$north}]]
-  dict set orders $chain [list [lindex [dict get $ends $chain,first] 0] $head $tail \
-    [lindex [dict get $ends $chain,last] 0]]
+  set gated {}
+  set outward {}
+  set inward {}
+  foreach name [list [lindex [dict get $ends $chain,first] 0] {*}$head] {
+    if {[dict exists $gated_flops $name]} {
+      lappend gated $name
+    } else {
+      lappend outward $name
+    }
+  }
+  foreach name $tail {
+    if {[dict exists $gated_flops $name]} {
+      lappend gated $name
+    } else {
+      lappend inward $name
+    }
+  }
+  lappend inward [lindex [dict get $ends $chain,last] 0]
+  dict set orders $chain [list $outward $gated $inward]
 }
 
 # Walk back from a net to a stop net, deleting the buffers and the nets between
@@ -360,10 +396,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set exit_net [odb::dbNet_create $db_block scan_lockup_exit${chain}_d]
   $exit_pin connect $exit_net
 
-  # Run from the port through the first flip-flops to the partition
-  lassign [dict get $orders $chain] first head tail last
+  # Run from the port through the clk and then the cfg_clk flip-flops to the partition
+  lassign [dict get $orders $chain] outward gated inward
   set previous $in_net
-  foreach name [list $first {*}$head] {
+  foreach name [list {*}$outward {*}$gated] {
     set previous [link_flop $previous $name]
   }
 
@@ -376,18 +412,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [add_lockup scan_lockup_exit$chain $exit_net $clock $partition $partition_out]
 
   # Return through the other flip-flops to the scan output port
-  foreach name [list {*}$tail $last] {
+  foreach name $inward {
     set previous [link_flop $previous $name]
   }
   $out_bterm connect $previous
 
   # Add up the links' lengths
   set points [list [port_location $in_port]]
-  foreach name [list $first {*}$head] {
+  foreach name [list {*}$outward {*}$gated] {
     lappend points [[$db_block findInst $name] getLocation]
   }
   lappend points [pin_location $partition $partition_in] [pin_location $partition $partition_out]
-  foreach name [list {*}$tail $last] {
+  foreach name $inward {
     lappend points [[$db_block findInst $name] getLocation]
   }
   lappend points [port_location $out_port]
@@ -407,21 +443,29 @@ foreach port $flow_free_ports {
 }
 estimate_parasitics -placement
 
-# Buffer each scan output at its port again, as placement did every port
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set out_port "$chain_out_port\[$chain\]"
-  set location [lmap coordinate [port_location $out_port] {expr {$coordinate / double($dbu)}}]
-  insert_buffer -buffer_cell $port_buffer -net [[[$db_block findBTerm $out_port] getNet] getName] \
-    -buffer_name scan_out_buffer_$chain \
-    -net_name scan_out_buffered_$chain -location $location
-  set_dont_touch [get_cells scan_out_buffer_$chain]
-}
-
 # Repair slew and capacitance on the new links, then legalize
 # No fanout limit is set here. Setup repair in placement leaves a few nets on
 # critical cones above it, and splitting them now cost up to 80 ps of setup.
 repair_design
 detailed_placement
+
+# Buffer each scan port again, as placement did every port
+# This follows the repair, which stops (RSZ-3006) on a long link whose loads
+# include a dont-touch buffer. The scan output's buffer drives the port alone,
+# because the last flip-flop's output also feeds its own logic. insert_buffer
+# adds a number to the name it is given, so the cell that it returns is the
+# one kept from repair.
+estimate_parasitics -placement
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_port "$chain_in_port\[$chain\]"
+  set location [lmap coordinate [port_location $in_port] {expr {$coordinate / double($dbu)}}]
+  set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [[[$db_block findBTerm $in_port] getNet] getName] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain -location $location]
+  set out_port "$chain_out_port\[$chain\]"
+  set location [lmap coordinate [port_location $out_port] {expr {$coordinate / double($dbu)}}]
+  set_dont_touch [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $out_port] \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain -location $location]
+}
 
 # Repair setup again, with SLVT allowed, as placement's second pass does
 # Every flip-flop's output now drives a scan input too. That costs the start of
@@ -435,14 +479,15 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 -max_passes
 detailed_placement
 check_placement -verbose
 
-# Trace every chain from its ports and print its parts
-# Each chain must hold its partition's chain between two lockups, and the top's
-# flip-flops must each sit in exactly one chain.
+# Trace every chain from its ports and print its parts in order
+# Each chain must hold its partition's chain between two lockups, with its
+# cfg_clk flip-flops just before the first, and the top's flip-flops must each
+# sit in exactly one chain.
 set links [chain_links $db_block $partition_master]
 set lengths {}
 set traced [dict create]
-puts [format "%5s  %-16s %6s %9s %6s %7s  %8s %8s %8s" chain partition before partition after length \
-  links_um first_um last_um]
+puts [format "%5s  %-16s %6s %9s %6s %7s  %8s %8s %8s  %s" chain partition before partition after length \
+  links_um first_um last_um order]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set index [expr {$chain / $per_partition}]
   set bit [expr {$chain % $per_partition}]
@@ -452,7 +497,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       dict incr traced [$inst getName]
-      lappend kinds flop
+      lappend kinds [expr {[dict exists $gated_flops [$inst getName]] ? $gated_clock : $clock_port}]
     } elseif {[string match DLL* $master]} {
       lappend kinds lockup
     } elseif {$inst eq [dict get $partitions $index] && $input eq "scan_in\[$bit\]"} {
@@ -461,19 +506,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       error "chain $chain passes [$inst getName] $input"
     }
   }
-  set middle [lsearch $kinds partition]
-  if {$middle < 1 || [lindex $kinds $middle-1] ne "lockup" || [lindex $kinds $middle+1] ne "lockup"
-      || [llength [lsearch -all $kinds lockup]] != 2 || [llength [lsearch -all $kinds partition]] != 1} {
-    error "chain $chain does not hold chain $bit of u_master$index between two lockups"
+
+  # Count the runs of each kind
+  set runs {}
+  foreach kind $kinds {
+    if {[llength $runs] > 0 && [lindex $runs end 0] eq $kind} {
+      lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+    } else {
+      lappend runs [list $kind 1]
+    }
   }
+  set pattern [join [lmap run $runs {lindex $run 0}]]
+  if {![regexp "^$clock_port ($gated_clock )?lockup partition lockup $clock_port\$" $pattern]} {
+    error "chain $chain runs $pattern"
+  }
+  set middle [lsearch $kinds partition]
   set before [expr {$middle - 1}]
   set after [expr {[llength $kinds] - $middle - 2}]
   set inside [lindex $partition_lengths $bit]
+  lset runs [lsearch -index 0 $runs partition] 1 $inside
   lappend lengths [expr {$before + $inside + $after}]
-  puts [format "%5d  %-16s %6d %9d %6d %7d  %8.0f %8.1f %8.1f" $chain "u_master$index chain $bit" $before $inside \
+  puts [format "%5d  %-16s %6d %9d %6d %7d  %8.0f %8.1f %8.1f  %s" $chain "u_master$index chain $bit" $before $inside \
     $after [lindex $lengths end] [expr {double([dict get $link_lengths $chain]) / $dbu}] \
     [expr {double([lindex [dict get $ends $chain,first] 1]) / $dbu}] \
-    [expr {double([lindex [dict get $ends $chain,last] 1]) / $dbu}]]
+    [expr {double([lindex [dict get $ends $chain,last] 1]) / $dbu}] \
+    [join [lmap run $runs {expr {[lindex $run 0] eq "lockup" ? "lockup" : [join $run :]}}]]]
 }
 if {[dict size $traced] != [llength $flops] || [llength [lsearch -all -not [dict values $traced] 1]] > 0} {
   error "the chains hold [dict size $traced] of [llength $flops] top flip-flops, or some twice"
