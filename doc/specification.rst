@@ -852,8 +852,8 @@ cycle budgets (see Latency budget).
      - Target density
    * - west end
      - 20 um from the core's west edge
-     - clock multiplexer, configuration clock gate, configuration slave and
-       the configuration registers
+     - clock multiplexer, configuration clock gate, and the registers that
+       sample or drive the configuration port
      - as placed, under 5%
    * - centre
      - centred on the mid-line, as long as its cells need at the target
@@ -861,8 +861,8 @@ cycle budgets (see Latency budget).
      - request buffers and their heads, offered-entry compares and wait
        masks, trackers, arbiters and grants, issue registers, payload
        multiplexers and crossbar output registers, W buffers, W order and
-       route queues, the table sequencer, which reads every partition's
-       table port
+       route queues, the configuration slave and table sequencer, and the
+       table port registers, which reach every partition
      - 50%
    * - east end
      - from the centre band to the core's east edge

@@ -14,7 +14,7 @@ proc plan_unit {name} {
   if {[regexp {^u_request_network\.} $name]} {
     return centre
   }
-  if {[regexp {^u_(config\.u_slave|clock_control)\.} $name]} {
+  if {[regexp {^u_clock_control\.} $name]} {
     return west
   }
   if {[regexp {^u_config\.} $name]} {
@@ -85,10 +85,51 @@ proc fed_by {register} {
   return $fed
 }
 
+# Name the edge of the ports that a register samples through up to four gates
+# Port registers stand beside their pins: slave ports at the east end, the
+# configuration port at the west end.
+proc port_edge {register} {
+  set frontier [list $register]
+  set seen [dict create $register 1]
+  for {set level 0} {$level < 5 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          if {[string match slv* [$bterm getName]]} {
+            return east
+          }
+          if {[string match cfg_* [$bterm getName]]} {
+            return west
+          }
+        }
+        foreach driver [$net getITerms] {
+          set gate [$driver getInst]
+          if {[$driver isOutputSignal] && ![dict exists $seen $gate] && ![[$gate getMaster] isBlock]
+              && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$gate getMaster] getName]]} {
+            dict set seen $gate 1
+            lappend next $gate
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
 # Sort the registers into units
-# Registers outside the named units go with the units that they feed. One that
-# feeds one partition alone is that master's return register, and one that
-# feeds only other such registers stays at the west end with the control.
+# Registers outside the named units go by what they feed and sample. One that
+# feeds several partitions, such as the table port, goes to the centre, and
+# one that samples a port stands at that port's end. The others go with the
+# units of the registers that they feed, a register that feeds one partition
+# alone is that master's return register, and the rest stay at the west end
+# with the control.
 set unit_of [dict create]
 set registers {}
 set west_registers {}
@@ -104,7 +145,12 @@ foreach inst [$db_block getInsts] {
     foreach target [lsearch -all -inline -regexp $fed {^[a-z]+$}] {
       dict incr counts $target
     }
-    if {[dict size $counts] > 0} {
+    set edge [port_edge $inst]
+    if {[llength $partitions] > 1} {
+      set unit centre
+    } elseif {$edge ne ""} {
+      set unit $edge
+    } elseif {[dict size $counts] > 0} {
       set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
     } elseif {[llength $partitions] == 1} {
       set unit return$partitions
