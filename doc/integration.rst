@@ -16,7 +16,7 @@ Instantiation
 -------------
 
 Instantiate ``basanite_xbar`` with no parameter overrides. The partition's
-``QUEUE_DEPTH`` is fixed at 16 in the hardened views.
+``QUEUE_DEPTH`` is fixed at 24 in the hardened views.
 
 .. list-table::
    :header-rows: 1

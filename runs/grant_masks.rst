@@ -54,25 +54,37 @@ Checks of the change
        masks on the same heads, trackers and arbiters, with any entry offered
        in any cycle, and asserts that every valid head holds the same masks;
        8 seeds of 1,000,000 cycles passed, with about 17 million mask bits set
-       in each
+       in each (the target runs seeds 1 to 4, ``MASK_SEEDS``)
    * - Planted faults (``make check-mask-equivalence-fault``)
      - a new AR head kept waiting for a write granted at its load, and the
        survivor above: the random run fails on both (cycles 9,125 and
        161,705), and the bounded check finds the first at step 4
    * - Proof by k-induction (``tests/formal/mask_equivalence.sby``)
-     - not decided: the base case holds to depth 4, and the induction step
-       of length 2 did not finish in 60 minutes with yices, at the full width
-       or with 6-bit lines (task ``narrow``), nor did ``abc pdr`` at 6 bits
-       in 45 minutes
+     - pass at the full size (8 masters, 4 slaves, 8 tracker entries,
+       30-bit lines), one task per master with z3: each closed with an
+       induction step of length 2 in 38 to 64 s, 397 s for the eight. The
+       same tasks fail on both planted faults in the base case, at step 4
+       (master 0) and step 3 (master 6)
 
 The proof's harness cuts the request buffers at their heads and offers any
 entry in any cycle, which covers every sequence that a queue can deliver, and
-leaves the credits, the W order and route queues and the releases free. A
-second task at a line width of 6 bits, where every pattern of equal and
-unequal lines among the 64 heads, offered entries and tracker entries can
-still occur, would cover the full width by the compares' independence of the
-values, but it did not finish either. ``make check-mask-equivalence``
-therefore fails on the proof after the random runs pass.
+leaves the credits, the W order and route queues and the releases free. With
+the checks of all eight masters in one task the induction step was not
+decided. Yices ran 60 minutes at the full width and with 6-bit lines,
+``abc pdr`` 45 minutes at 6 bits, and z3 15 minutes at the full width. The
+checks of one master's heads are inductive on their own, because the next
+masks of a head depend only on its own masks and on the heads, trackers and
+grants that all masters share. Such a task closes in under a minute with z3
+at the full width, where yices had not finished one master at 6-bit lines
+after 10 minutes. The proof therefore runs one task per master, and the eight
+together cover every head at the full size, with no reduced instance and no
+argument about the line width. ``make check-mask-equivalence`` passed in
+7 min 47 s, of which the proofs took 397 s.
+
+The proof shows only that the new masks equal the previous ones. That those
+masks keep the order of the specification rests on the grant model and the
+bench, which also cover the queues behind the heads and the release path from
+the response network.
 
 Physical trial
 --------------
@@ -126,10 +138,6 @@ their wires to that block.
 Next
 ----
 
-- Spread the compares and the trackers over the spine's idle west half
-  (under 10% in cells west of x 260 um), or lower the placement density
-  there, and judge the next run at global route before routing in detail.
-- Shorten cycle 2 from the westmost partitions, whose requests now cross
-  about 250 um into the compares.
-- Decide the equivalence proof, for example with a smaller width and a
-  stated independence argument, or an invariant per master.
+The spine's placement plan (``runs/spine_plan.rst``) takes up the layout:
+it spreads the compares and the trackers over a band centred on the die,
+which shortens cycle 2 from the westmost partitions.

@@ -740,3 +740,53 @@ detailed routing; the DRC column counts the router's markers.
      - n/a
      - n/a
      - n/a
+   * - ``grant_masks``, mask proof one task per master
+     - ``basanite_xbar``
+     - ``4d7b72e`` RTL, harness after ``e45af5c``
+     - k-induction decided at the full size, 8 tasks in 397 s; both planted faults fail the base case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``spine_plan``, trials 1 to 3
+     - ``basanite_xbar``
+     - ``4d7b72e`` RTL, flow before ``017402b``
+     - placement stopped: GPL-0307 with timing-driven regions, then RSZ-3006 on a port buffer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``spine_plan``, trial 4, centre band at 40%
+     - ``basanite_xbar``
+     - ``4d7b72e`` RTL, flow before ``017402b``
+     - placement; the compares 36 ps worse than in trial 5
+     - -261.6 (compares -179.9)
+     - -19,463.2
+     - 2.3 (ideal clock)
+     - n/a
+     - n/a
+     - 16,526.4
+   * - ``spine_plan``, trial 5, centre band at 50%
+     - ``basanite_xbar``
+     - ``017402b``
+     - placement, scan, tree; global route not converged (see record)
+     - -66.3 after scan; -253.3 after the tree
+     - -25,432.5 after the tree
+     - -342.1 after the tree, both corners loaded
+     - see record
+     - n/a
+     - 17,954.4 after the tree
+   * - ``spine_plan``, trial 6
+     - ``basanite_xbar``
+     - ``e45af5c``
+     - placement and scan stitching
+     - -0.0 after scan
+     - -0.0 after scan
+     - 21.6 at SS (ideal clock)
+     - n/a
+     - n/a
+     - n/a

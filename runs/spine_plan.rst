@@ -108,7 +108,7 @@ stage and the global-route stage, with 8 threads (scan 12 minutes, tree 15).
      - 121,062, 18.2% SLVT, 9,953 hold buffers
    * - global route
      - 49 extra rounds and 7 more, stopped after three hours
-     - (see below)
+     - 24 extra rounds in 52 minutes without clearing the overflow, stopped
 
 After the tree the compares and the grant cone are off the worst list, whose
 last entry is +24.8 ps. The misses left come from three kinds of register
@@ -143,3 +143,40 @@ west), and no placement has run with them yet.
 
 The picture is drawn by ``flow/lib/picture.tcl`` and
 ``flow/lib/draw_placement.py`` from trial 5's ``3_place.odb``.
+
+Trial 6 ran the place and scan stages of ``e45af5c``, the plan with the
+registers moved and the scan stage that buffers every ``scan_in`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, setup WNS at SS
+     - Free placement
+     - Trial 5
+     - Trial 6
+   * - placement repair, ``scan_in`` links aside
+     - +0.3 ps
+     - -143.8 ps
+     - -69.3 ps
+   * - scan stitching
+     - +0.1 ps
+     - -66.3 ps
+     - -0.0 ps (TNS -0.0 ps)
+
+After stitching, trial 6's worst paths are the cycle-2 compares of masters 4
+and 7 and a slave port ready, all at 0.0 ps. Every chain holds 4,628 or 4,629
+flip-flops and leaves ``cfg_clk`` only through its entry latch, and hold with
+ideal clocks is +21.6 ps at SS.
+
+Not done
+--------
+
+Global routing of trial 5 had not cleared its overflow after 24 extra
+rounds, where the first pass needed 10. The stage prints no overflow between
+rounds, and its congestion map was not read before the run was stopped, so
+it is not known whether the centre band at 50% or the boundary between the
+centre and east bands, where the repair stacked a column of buffers, holds
+the overflow. That is the next thing to read, at global route, before a
+detailed route is tried. Trial 6 has not gone past scan stitching, so its
+tree and global route are the next runs.
+

@@ -74,8 +74,9 @@ check-mutant-proofs-fault: formal-mutants
 
 # Wait masks formed ahead of the load, against the masks of the previous RTL
 # The previous masks are read from the commit before the change. The proof is
-# a k-induction over the heads, trackers and arbiters of the request network;
-# the random run drives the same harness for a million cycles a seed.
+# a k-induction over the heads, trackers and arbiters of the request network,
+# one task per master; the random run drives the same harness for a million
+# cycles a seed.
 MASK_PRIOR_COMMIT ?= 3c0456c
 MASK_SOURCES := rtl/basanite_pkg.sv $(FORMAL_BUILD)/prior/prior_xbar_alias_masks.sv MASKS rtl/xbar_alias_tracker.sv \
 	rtl/xbar_grant_stage.sv rtl/xbar_round_robin.sv rtl/xbar_slave_credit.sv tests/formal/mask_miter.sv tests/formal/mask_random_tb.sv
@@ -83,6 +84,9 @@ MASK_SEEDS ?= 1 2 3 4
 VERILATOR ?= verilator
 
 .PHONY: check-mask-equivalence check-mask-equivalence-fault formal-mask-copies
+
+# Pass the build folder to sby, which reads the copies of the masks from it
+check-mask-equivalence check-mask-equivalence-fault: export FORMAL_BUILD := $(FORMAL_BUILD)
 
 # Write the previous masks under their own name, and two planted faults
 formal-mask-copies:
@@ -104,8 +108,22 @@ check-mask-equivalence: formal-mask-copies
 	  $(FORMAL_BUILD)/mask_random_rtl/Vmask_random_tb +cycles=1000000 +seed=$$seed | grep -v '^cycle' | tee $(FORMAL_BUILD)/mask_random_rtl_$$seed.log; \
 	  grep -q 'MASK RANDOM PASS' $(FORMAL_BUILD)/mask_random_rtl_$$seed.log || exit 1; \
 	done
-	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_prove,prove)
-	$(call expect_pass,mask_prove)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_0,master_0)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_1,master_1)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_2,master_2)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_3,master_3)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_4,master_4)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_5,master_5)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_6,master_6)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_master_7,master_7)
+	$(call expect_pass,mask_master_0)
+	$(call expect_pass,mask_master_1)
+	$(call expect_pass,mask_master_2)
+	$(call expect_pass,mask_master_3)
+	$(call expect_pass,mask_master_4)
+	$(call expect_pass,mask_master_5)
+	$(call expect_pass,mask_master_6)
+	$(call expect_pass,mask_master_7)
 
 # Both planted faults must break the random run and the base case
 check-mask-equivalence-fault: formal-mask-copies
@@ -113,7 +131,9 @@ check-mask-equivalence-fault: formal-mask-copies
 	  $(MAKE) --no-print-directory mask-random-fault FAULT=$$fault || exit 1; \
 	done
 	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_fault_proof,fault)
-	$(call expect_counterexample,mask_fault_proof,mask_miter\..?g_check\[[0-9]\]\.write_equal)
+	$(call run_proof_file,tests/formal/mask_equivalence.sby,mask_survivor_proof,survivor)
+	$(call expect_counterexample,mask_fault_proof,mask_miter\..?g_check\[0\]\.write_equal)
+	$(call expect_counterexample,mask_survivor_proof,mask_miter\..?g_check\[6\]\.pending_equal)
 
 .PHONY: mask-random-fault
 mask-random-fault:

@@ -27,14 +27,19 @@ setup is -368.8 ps at SS, every failing path in the grant cone, and hold
 The grant cone has since been changed in the RTL (`runs/grant_masks.rst`):
 the wait masks of a request buffer's head are formed in the cycle before it
 loads, so the grant cycle starts from registers. The bench figures are
-unchanged, and on a trial build of the top setup after the clock tree went
-from -185.7 to -61.0 ps, but the trial's global routing had not cleared its
-overflow after 56 rounds (the first pass needed 10), and the changed top has
-not been routed. The top's layout and sign-off figures below are therefore
-the first GDS's, from the RTL before the change, and a sign-off run at a
-later commit needs the top rebuilt from synthesis first. The RTL is frozen at commit `4d7b72e`. Bench
-figures come from the whole sign-off runs, which run the top's bench with
-the partition in it; each other row names its run and commit.
+unchanged. With the free placement the changed top's global routing did not
+converge, so the spine is now placed by a plan in bands derived from the
+cycle budgets (specification, section Spine; `runs/spine_plan.rst`). On a
+trial of the plan (`017402b`) the compares and the grant cone left the worst
+paths after the tree, and the misses left there came from registers in the
+wrong band, which the plan at `e45af5c` moves; with that plan setup after
+scan stitching is -0.0 ps. The trial's global routing had not cleared its
+overflow after 24 extra rounds. The changed top has not been
+routed, so the top's layout and sign-off figures below are still the first
+GDS's, from the RTL before the change. The RTL is frozen at commit
+`4d7b72e`. Bench figures come from the whole sign-off runs, which run the
+top's bench with the partition in it; each other row names its run and
+commit.
 
 ## Targets and results
 
@@ -49,10 +54,11 @@ the partition in it; each other row names its run and commit.
 | Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `181f12e` |
 | Partition static IR drop, 1.25 x virus power | at most 0.8% a rail (the partition's share of 3%) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `181f12e` |
 | Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 258.3 ps; within 30.4 ps | `checks/targets.tcl`, `181f12e` |
-| Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -31.7 ps, with every port buffered; +0.1 ps with the masks formed ahead of the load | `runs/top_scan.rst`, `0c05ea1`; `runs/grant_masks.rst` |
+| Top setup WNS after scan stitching, SS, 5% OCV, func | no worse than -50 ps before the tree | -31.7 ps, with every port buffered; +0.1 ps with the masks formed ahead of the load; -0.0 ps with the spine placed by plan | `runs/top_scan.rst`, `0c05ea1`; `runs/grant_masks.rst`; `runs/spine_plan.rst`, trial 6 at `e45af5c` |
 | Top clock trunk to the partition pins, SS | at most 300 ps | 357 to 387 ps at the tree's estimate, 365 to 501 ps on routed wires (over) | `runs/top_cts.rst`, `b69a8bb`; `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers, mean clock arrival, SS | partition pins plus the partition's 258 ps | 618.0 ps, 626.0 ps behind the configuration clock gate | `runs/top_cts.rst`, `b69a8bb` |
 | Top setup and hold after the tree and its bulk repair, one corner a session | none (routing follows) | setup -185.7 ps (TNS -39,776 ps), hold -81.7 ps at FF, -106.2 ps at SS on `cfg_clk`; setup -61.0 ps (TNS -2,393 ps) with the masks formed ahead of the load, both corners loaded | `runs/top_repair.rst`, `5f88c66`; `runs/grant_masks.rst` |
+| Top setup after the tree, spine placed by plan, both corners loaded | none (routing follows) | -253.3 ps (TNS -25,432.5 ps), with no compare or grant path among the 80 worst (the last +24.8 ps); free placement -61.0 ps in the compares | `runs/spine_plan.rst`, trial 5 at `017402b` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
 | Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 19 min at 12 threads; 59,773 after the first) | `runs/top_first_pass.rst`, `de66bad` |
@@ -107,8 +113,10 @@ Closed:
   equivalence, levels and routing passing), and the project's own checks on
   them
 - the wait masks formed ahead of the load, with the bench's figures
-  unchanged, alias case (h) for the one survivor it brought, and a random
-  equivalence run against the previous masks (`runs/grant_masks.rst`)
+  unchanged, alias case (h) for the one survivor it brought, a random
+  equivalence run against the previous masks, and a k-induction proof of
+  that equivalence at the full size, one task per master
+  (`make check-mask-equivalence`, 8 tasks in 397 s; `runs/grant_masks.rst`)
 
 Open (listed with their figures in `signoff/pending` and `runs/`):
 - the top's clock trunk, 357 to 387 ps to the partition pins against 300 ps;
@@ -116,16 +124,16 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   met
 - the top's timing: on the first GDS's extracted layout setup is -368.8 ps
   at SS, every failing path in the grant cone (`runs/top_first_pass.rst`).
-  The RTL now forms the wait masks ahead of the load; the changed top reached
-  -61.0 ps after the tree in a trial, its worst path the new compare in the
-  transport cycle from the westmost partition, and its global routing still
-  has to converge and be routed in detail (`runs/grant_masks.rst`)
-- the proof of the masks' equivalence, whose k-induction did not finish in
-  an hour, so `make check-mask-equivalence` fails on it after the random
-  runs pass
+  The RTL now forms the wait masks ahead of the load, and the spine is
+  placed by plan. On the plan's trial the tree left -253.3 ps, from the
+  `cfgclk_en` port budget and from registers in the wrong band that the plan
+  has since moved, untried; the changed top's global routing still has to
+  converge and be routed in detail (`runs/spine_plan.rst`)
 - hold at the top: -116.0 ps at FF on 1,816 endpoints, 177 of them core
-  registers' scan inputs fed from `cfg_clk` registers (the worst, which a Vt
-  swap cannot mend), 450 the partition inputs behind the late partition
+  registers' scan inputs, 20 fed from `cfg_clk` registers (the worst, which
+  a Vt swap cannot mend; the scan stage now lets a chain leave `cfg_clk`
+  only through a lockup latch) and 157 from `clk` registers (down to -47.0
+  ps), 450 the partition inputs behind the late partition
   clock pins (-107.6 ps at SS into `u_master2`), and 1,189 top register
   inputs down to -73.5 ps; the top's ECO stops at 400 swaps
   and leaves output ports to their budgets. A trim of the partitions' clock
@@ -140,8 +148,9 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   miss at the master ports of partitions 2 and 6. Port skew (64.1 ps at SS against
   50 ps) and clock slew at the lockup latches (286.6 ps at TT against 60 ps)
   fail sign-off's `clocks`
-- slew over 320 ps at 228 pins and 15 scan inputs without a port buffer,
-  since the scan stage wires them to lockup latches
+- slew over 320 ps at 228 pins, and 15 scan inputs without a port buffer
+  on the first GDS; the scan stage now buffers every `scan_in` port, which
+  no GDS has yet
 - hold on `cfg_clk` paths (115 endpoints down to -106.2 ps at SS) and on the
   endpoints whose setup slack held their hold cells short: the flow's
   two-corner sessions misread the generated clock, so these need sessions of
