@@ -790,3 +790,43 @@ detailed routing; the DRC column counts the router's markers.
      - n/a
      - n/a
      - n/a
+   * - bench, shortest core reset
+     - ``basanite_xbar``
+     - ``5f13959``
+     - bench 16 of 16 with eight resets of three edges in ``core_reset``; by hand, two edges fail (6 mismatches) and one edge fails (14 errors and the W buffer assertion)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - scan stage with port buffers and ``cfg_clk`` order, on the free placement
+     - ``basanite_xbar``
+     - ``30239de``
+     - 16 of 16 ``scan_in`` ports buffered, no direct ``cfg_clk`` to ``clk`` link (30 before); setup and hold unchanged; scan shift simulation passes on its netlist
+     - +0.1
+     - 0
+     - 2.1 (ideal clock)
+     - n/a
+     - n/a
+     - n/a
+   * - top detailed-route stage on a planted marker
+     - ``basanite_xbar``
+     - ``30239de``
+     - fails on a routed database with 11 markers, passes on a clean window (router replaced by a DRC check)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 / 0
+     - n/a
+   * - size check on the synthesized top
+     - ``basanite_xbar``
+     - this row's commit
+     - sign-off ``--only size`` passes, 93,957 cells against 188,000; its pending row removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

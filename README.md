@@ -66,7 +66,7 @@ commit.
 | Top hold WNS, extracted, func | 0 or better | -116.0 ps at FF on 1,816 endpoints, -107.6 ps at SS | `runs/top_first_pass.rst`, `d0b34ea` |
 | Top clock insertion and skew, SS, final database, extracted | the partition pins' 300 ps plus the partition's insertion (558 ps); every register within 50 ps of the mean | 754.3 ps; 618.3 to 837.3 ps (over) | `checks/targets.tcl` on sign-off's SPEF in `make signoff`, `d0b34ea` |
 | Partition cells | about 22,000 | 20,227 synthesized (QUEUE_DEPTH 24), 26,281 routed | `runs/queue_depth.rst`, `runs/partition_closing.rst` |
-| Top cells, its own | about 94,000 (limit 188,000, synthesis at most 282,000) | 93,965 synthesized at the RTL freeze, 78,637 in the first GDS's final netlist with buffers and ties aside | `runs/grant_masks.rst`, `4d7b72e`; `runs/top_first_pass.rst` |
+| Top cells, its own | about 94,000 (limit 188,000, synthesis at most 282,000) | 93,965 synthesized at the RTL freeze (sign-off counts 93,957 and its size check passes), 78,637 in the first GDS's final netlist with buffers and ties aside | `runs/grant_masks.rst`, `4d7b72e`; `runs/top_first_pass.rst` |
 | SLVT share | at most 28% | 1.1% partition routed, 16.9% top routed (fill aside) | `runs/partition_closing.rst`, `checks/targets.tcl` at `d0b34ea` |
 | Partition utilization | 53% | 53.9% routed, before fill | `runs/partition_closing.rst` |
 | Partition outline | from 53% utilization, at most 10,260 um2 | 130.032 x 78.840 um (10,252 um2) | `runs/partition_place.rst` |
@@ -108,6 +108,11 @@ Closed:
   mid-traffic and passes. With two edges a master is still offered an R or
   B beat from before the reset, and with one the top also takes requests,
   W beats and credits from before it
+- the top's size against the plan of 94,000 cells: sign-off's size check
+  passes on the synthesized netlist (93,957 cells against 188,000)
+- the top's detailed-route stage, which now fails on any marker left, as
+  the partition's does (seen failing on a database with 11 markers and
+  passing on a clean one)
 - the whole sign-off runs of both levels on their GDS in `make signoff`
   (partition SIGNOFF PASS; the top SIGNOFF OPEN, with its timing audits,
   equivalence, levels and routing passing), and the project's own checks on
@@ -173,18 +178,14 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   rate. No sign-off goal bounds this figure, so it has no row in
   `signoff/pending`. The review table (`doc/design_review.rst`, R13) gives
   the cost of a fix
-- the top's size check, which the last whole run judged against the former
-  limit of 60,000 synthesized cells. The plan for the top is now 94,000 cells
-  (limit 188,000, synthesis at most 282,000), and its synthesis at the RTL
-  freeze has 93,965. The row stays in `signoff/pending` until a sign-off run
-  shows the check passing
 - the partition's detailed routing time, an hour at 12 threads in the latest
   run, and the top's, 2 h 19 min at 12 threads
 
-Weaknesses found by reasoning and not checked:
-- the top's detailed-route stage writes its database whatever markers are
-  left, so a later run can reach GDS with markers; they are counted in the
-  stage's log and judged by sign-off's routing and DRC checks
+Weaknesses found by a probe and not checked:
+- a standalone `drt::check_drc` on some 64 to 100 um2 windows of the
+  partition's routed database finds 2 to 4 markers a window that the router
+  had reported clean; sign-off's DRC passes on that GDS, and the difference
+  has not been looked into
 
 ## RTL freeze
 
