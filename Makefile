@@ -56,7 +56,6 @@ $(1)_SDC_FUNC ?= constraints/$(1)_func.sdc
 $(1)_SDC_SHIFT ?= constraints/$(1)_shift.sdc
 $(1)_ABSTRACT_SOURCE ?= 6_final
 $(1)_CTS_SOURCE ?= 3_place
-$(1)_ROUTE_SCRIPT ?= flow/lib/detail_route.tcl
 $(1)_ECO_SCRIPT ?= flow/lib/eco.tcl
 $(1)_ENV = BLOCK=$(1) BUILD_DIR=build/$(1) SDC_FUNC=$$($(1)_SDC_FUNC) SDC_SHIFT=$$($(1)_SDC_SHIFT) \
 	ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE)
@@ -104,12 +103,12 @@ build/$(1)/5_1_grt.key: build/$(1)/4_cts.odb $$($(1)_SDC_FUNC) flow/lib/setup.tc
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.key
 	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/global_route.tcl,build/$(1)/logs/5_1_grt.log)
 
-build/$(1)/5_route.key: build/$(1)/5_1_grt.odb flow/lib/setup.tcl $$($(1)_ROUTE_SCRIPT) flow/lib/procs.tcl \
+build/$(1)/5_route.key: build/$(1)/5_1_grt.odb flow/lib/setup.tcl flow/lib/detail_route.tcl flow/lib/procs.tcl \
 		flow/$(1)/setup.tcl flow/$(1)/closing.tcl FORCE
 	$$(call write_key,$(1) detailed route)
 
 build/$(1)/5_route.odb: build/$(1)/5_route.key
-	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_ROUTE_SCRIPT),build/$(1)/logs/5_route.log)
+	$$(call run_tool,env $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/lib/detail_route.tcl,build/$(1)/logs/5_route.log)
 
 # Repair the last hold misses on the routed layout by swapping cells between
 # Vt flavours, which keeps every cell's footprint, pins and wires
@@ -184,7 +183,6 @@ basanite_xbar_EARLY_ENV := PARTITION_VIEWS=build/xbar_master/place_views
 # The top stitches its chains through the partitions' chains before its tree
 basanite_xbar_CTS_SOURCE := 3_scan
 
-basanite_xbar_ROUTE_SCRIPT := flow/basanite_xbar/detail_route.tcl
 basanite_xbar_ECO_SCRIPT := flow/basanite_xbar/eco.tcl
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))

@@ -87,8 +87,6 @@ Scripts
      - global routing, repair on its parasitics, incremental reroute
    * - ``flow/lib/detail_route.tcl``
      - detailed routing, which fails on any marker left
-   * - ``flow/basanite_xbar/detail_route.tcl``
-     - the top's detailed routing, which counts the markers left and goes on
    * - ``flow/lib/eco.tcl``
      - hold repair on the extracted routed layout by Vt swaps
    * - ``flow/basanite_xbar/eco.tcl``
@@ -386,12 +384,12 @@ rerouted incrementally. ASAP7 states no antenna rules, so ``check_antennas``
 only confirms that. Detailed routing runs up to 64 iterations and the stage
 fails on any marker left.
 
-The top's detailed routing (``flow/basanite_xbar/detail_route.tcl``) stops
-after 24 iterations and writes its database with whatever markers remain,
-which it counts in its log and lists in ``reports/5_route_drc.rpt``. Its first
-iteration alone takes an hour and leaves about 60,000 markers, so the first
-pass goes on to fill and GDS, and sign-off's routing and DRC checks judge what
-is left.
+The top's detailed routing stops after 24 iterations
+(``flow/basanite_xbar/closing.tcl``), because its first iteration alone takes
+an hour and leaves about 60,000 markers. It fails on any marker left, as the
+partition's does, so no run reaches GDS with markers that nothing reported.
+The first GDS (``d0b34ea``) was routed while the top's stage still went on
+past its markers, and it had none.
 
 Hold at the fast corner is repaired once more on the extracted routed layout
 (``flow/lib/eco.tcl``, stage ``5_2_eco``), because the routed clock wires can

@@ -168,6 +168,15 @@ and 7 and a slave port ready, all at 0.0 ps. Every chain holds 4,628 or 4,629
 flip-flops and leaves ``cfg_clk`` only through its entry latch, and hold with
 ideal clocks is +21.6 ps at SS.
 
+.. image:: pictures/basanite_xbar_spine_plan_scan.png
+   :alt: Trial 6 after scan stitching: the same bands, with the table port and configuration slave now in the centre band
+
+The picture is drawn the same way from trial 6's ``3_scan.odb``.
+
+After these trials the plan's two cone walks were merged into one
+procedure. The bands that it gives every one of the 93,957 cells of the
+floorplan were compared before and after the merge and are the same.
+
 Not done
 --------
 

@@ -50,7 +50,10 @@ set hold_buffer_percent 20
 # Routing
 set route_layer_adjustment 0.25
 set route_setup_margin_ps 5
-set route_end_iteration 64
+
+# Stop detailed routing after 24 iterations
+# The first iteration alone takes an hour and leaves about 60,000 markers.
+set route_end_iteration 24
 
 # Repair setup and hold in bulk rounds
 # With the clocks propagated, OpenSTA carries each register's clock path on

@@ -50,30 +50,52 @@ dict for {index box} $partition_box {
 set core [$db_block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
-# List what a register feeds through up to four gates: partitions by index,
-# and registers by the unit of their name
-proc fed_by {register} {
+# Tell a register or clock gate from the other cells
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+# List the ends of a register's cone through up to four gates, in the order met
+# Forward, the ends are the partitions and the units of the registers that it
+# feeds. Backward, they are the ports that it samples, the clock, scan and
+# non-signal inputs aside.
+proc cone_ends {register direction} {
   global partition_of
-  set fed {}
+  set forward [expr {$direction eq "forward"}]
+  set ends {}
   set frontier [list $register]
   set seen [dict create $register 1]
   for {set level 0} {$level < 5 && [llength $frontier] > 0} {incr level} {
     set next {}
     foreach inst $frontier {
       foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
           continue
         }
-        foreach load [[$iterm getNet] getITerms] {
-          set gate [$load getInst]
-          if {[$load isOutputSignal] || [dict exists $seen $gate]} {
+        if {$forward} {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+        } else {
+          if {![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+              || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+            continue
+          }
+          foreach bterm [$net getBTerms] {
+            lappend ends port:[$bterm getName]
+          }
+        }
+        foreach pin [$net getITerms] {
+          set gate [$pin getInst]
+          if {[$pin isOutputSignal] == $forward || [dict exists $seen $gate]} {
             continue
           }
           dict set seen $gate 1
           if {[dict exists $partition_of $gate]} {
-            lappend fed [dict get $partition_of $gate]
-          } elseif {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$gate getMaster] getName]]} {
-            lappend fed [plan_unit [$gate getName]]
+            lappend ends partition:[dict get $partition_of $gate]
+          } elseif {[is_register $gate]} {
+            lappend ends register:[plan_unit [$gate getName]]
           } else {
             lappend next $gate
           }
@@ -82,45 +104,7 @@ proc fed_by {register} {
     }
     set frontier $next
   }
-  return $fed
-}
-
-# Name the edge of the ports that a register samples through up to four gates
-# Port registers stand beside their pins: slave ports at the east end, the
-# configuration port at the west end.
-proc port_edge {register} {
-  set frontier [list $register]
-  set seen [dict create $register 1]
-  for {set level 0} {$level < 5 && [llength $frontier] > 0} {incr level} {
-    set next {}
-    foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-            || [[$iterm getMTerm] getName] in {CLK SE SI}} {
-          continue
-        }
-        foreach bterm [$net getBTerms] {
-          if {[string match slv* [$bterm getName]]} {
-            return east
-          }
-          if {[string match cfg_* [$bterm getName]]} {
-            return west
-          }
-        }
-        foreach driver [$net getITerms] {
-          set gate [$driver getInst]
-          if {[$driver isOutputSignal] && ![dict exists $seen $gate] && ![[$gate getMaster] isBlock]
-              && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$gate getMaster] getName]]} {
-            dict set seen $gate 1
-            lappend next $gate
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return ""
+  return $ends
 }
 
 # Sort the registers into units
@@ -138,14 +122,25 @@ foreach inst [$db_block getInsts] {
     continue
   }
   set unit [plan_unit [$inst getName]]
-  if {$unit eq "" && [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
-    set fed [fed_by $inst]
-    set partitions [lsort -unique [lsearch -all -inline -regexp $fed {^\d+$}]]
+  if {$unit eq "" && [is_register $inst]} {
+    set fed [cone_ends $inst forward]
+    set partitions [lsort -unique [lmap end [lsearch -all -inline $fed partition:*] {string range $end 10 end}]]
     set counts [dict create]
-    foreach target [lsearch -all -inline -regexp $fed {^[a-z]+$}] {
-      dict incr counts $target
+    foreach end [lsearch -all -inline -regexp $fed {^register:[a-z]+$}] {
+      dict incr counts [string range $end 9 end]
     }
-    set edge [port_edge $inst]
+    # Put a port register at its port's end of the spine
+    set edge ""
+    foreach end [cone_ends $inst backward] {
+      if {[string match port:slv* $end]} {
+        set edge east
+        break
+      }
+      if {[string match port:cfg_* $end]} {
+        set edge west
+        break
+      }
+    }
     if {[llength $partitions] > 1} {
       set unit centre
     } elseif {$edge ne ""} {

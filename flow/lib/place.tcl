@@ -98,7 +98,9 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement
-set_dont_touch [get_cells $port_buffers]
+if {[info exists port_buffers_in_design_repair]} {
+  set_dont_touch [get_cells $port_buffers]
+}
 
 # Repair setup, with SLVT allowed from here on
 foreach flavour $repair_flavours {
