@@ -822,7 +822,7 @@ detailed routing; the DRC column counts the router's markers.
      - n/a
    * - size check on the synthesized top
      - ``basanite_xbar``
-     - this row's commit
+     - ``592e8e4``
      - sign-off ``--only size`` passes, 93,957 cells against 188,000; its pending row removed
      - n/a
      - n/a
