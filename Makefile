@@ -191,7 +191,8 @@ include flow/views.mk
 basanite_xbar-scan: build/basanite_xbar/3_scan.odb
 
 build/basanite_xbar/3_scan.key: build/basanite_xbar/3_place.odb build/xbar_master/3_place.odb constraints/basanite_xbar_func.sdc \
-		flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/report.tcl flow/basanite_xbar/setup.tcl flow/basanite_xbar/scan.tcl FORCE
+		flow/lib/setup.tcl flow/lib/procs.tcl flow/lib/report.tcl flow/basanite_xbar/setup.tcl flow/basanite_xbar/scan.tcl \
+		flow/basanite_xbar/transport.tcl FORCE
 	$(call write_key,basanite_xbar scan)
 
 build/basanite_xbar/3_scan.odb: build/basanite_xbar/3_scan.key

@@ -105,6 +105,9 @@ Scripts
      - the level's clock tree, repair, routing and fill settings
    * - ``flow/basanite_xbar/scan.tcl``
      - the top's scan stitching with lockup latches
+   * - ``flow/basanite_xbar/transport.tcl``
+     - the buffers that feed the partition inputs shared by several partitions
+       from inside the spine, called by the scan stage
    * - ``flow/basanite_xbar/cts.tcl``
      - the top's clock trunk along the spine
    * - ``flow/BLOCK/setup.tcl``
@@ -609,6 +612,26 @@ The entry latch takes the clock of the flip-flop that feeds it, the exit latch
 the partition's clock net. Setup is repaired again after stitching, since
 every flip-flop output now also drives a scan input.
 
+Before it stitches, the stage feeds the partition inputs that several
+partitions share, such as the table port's write data and index, from inside
+the spine (``flow/basanite_xbar/transport.tcl``). Such a net has its pins in a
+row along the partitions' spine edges, so its Steiner tree and the repair's
+buffers ran along that row. There the gcells that the partitions' outlines
+cut hold a quarter of their tracks, and the global router put these nets into
+gcells inside the partitions, which hold none. The stage takes each such
+tree's repair buffers out, back to the register that drives it, and gives
+each partition column one ``BUFx4f`` inside the spine that drives the
+column's pins, north and south, through one vertical wire. Each net's column
+buffers stand at a height of their own, spread over the spine between 12 um
+from either partition row, so that the trunks share the spine's horizontal
+tracks. A net that reaches one column only has no trunk, and its buffer
+stands level with the net's driver. A tree of more than 16 loads, such as a
+reset or the scan enable, is left as it is: fed so, the core reset reached
+three partitions 100 to 144 ps late after the tree, behind twelve stages of
+its fanout tree. The repair after stitching buffers the new trunks. On the placed top
+this took the overflow before the router's rounds from 36,213 to 3,903
+(``runs/top_congestion.rst``).
+
 Clock tree at the top
 ---------------------
 
@@ -619,7 +642,8 @@ the spine's 20 um bins with 55% or more of their area in cells joined to the
 one nearest the die's centre. Four taps, one for each partition column, are
 joined in pairs by splits, and ``BUFx16f`` repeaters about 100 um apart carry
 the trunk east from the multiplexer. Every trunk cell is moved to the nearest
-site outside the hot spot. The 230 clock gates of the top's registers are
+site outside the hot spot. With the centre band at 40% no bin reaches 55%,
+and the trunk cells then stand where the trunk needs them. The 230 clock gates of the top's registers are
 swapped to ``ICGx2_ASAP7_75t_SL`` first, and the tree below each tap is built
 from SLVT buffers.
 
@@ -641,6 +665,9 @@ repair move that touches the grant cone re-times most of the design
 (``runs/top_repair.rst``). Each bulk round is read from one full timing instead.
 Setup swaps every cell on the paths below a margin to SLVT, worst path first,
 until the SLVT share reaches 22% after the tree and 27% after global routing.
+The port buffers, which are kept from repair so that none is removed, are
+swapped too: a swap keeps the buffer, and the input buffers took 46 ps of the
+320 ps that a slave port's ready input has inside the block.
 Hold puts ``HB4xp67`` delay cells ahead of each endpoint below the hold margin
 at either corner, as many as the endpoint's setup slack allows. Paths that
 start or end on ``cfg_clk`` are left out of the hold rounds, because with both

@@ -533,7 +533,9 @@ at the west end of the spine, which passes ``clk`` in ``func`` and
 the spine, with a tap for each partition column. Each partition's ``clk`` pin
 sits at the middle of its spine edge and is balanced to its tap. The trunk's
 buffers are placed by script beside the central hot spot, not on it, and
-moving one must not cost skew or hold margin.
+moving one must not cost skew or hold margin. With the centre band at 40%, no
+20 um bin of the spine has 55% of its area in cells, so no bin counts as the
+hot spot.
 
 The partition's tree must have an insertion delay, the mean arrival at the
 registers, of at most 300 ps at the slow corner. At the top, the trunk up to
@@ -911,13 +913,13 @@ cycle budgets (see Latency budget).
      - as placed, under 5%
    * - centre
      - centred on the mid-line, as long as its cells need at the target
-       density (209 um, from x = 183 to 392 um)
+       density (213 um, from x = 181 to 394 um)
      - request buffers and their heads, offered-entry compares and wait
        masks, trackers, arbiters and grants, issue registers, payload
        multiplexers and crossbar output registers, W buffers, W order and
        route queues, the configuration slave and table sequencer, and the
        table port registers, which reach every partition
-     - 50%
+     - 40%
    * - east end
      - from the centre band to the core's east edge
      - slave port queues and slices, slave port registers, R and B input
@@ -935,6 +937,19 @@ packed the same logic between x = 280 and 560 um at 57 to 63%, and global
 routing did not converge (``runs/grant_masks.rst``). The spine between the
 west end and the centre band holds no planned cells. It carries the western
 partitions' buses, and the repair may place buffers there.
+
+At 50% the band's cells came to about 13 signal pins per square micron, and
+its two ends overflowed in global routing with short nets of the band itself.
+At 40% the west end was clear; at 35% the overflow fell little further while
+the placed TNS doubled (``runs/top_congestion.rst``).
+
+The inputs that several partitions share, such as the table port's write
+data and index, are fed from inside the spine: each partition column has one
+buffer in the spine that drives the column's pins through one vertical wire,
+and each net's buffers stand at a height of their own. Fed along the
+partitions' spine edges, where their pins stand in a row, those nets made half
+of the placed top's overflow, in gcells that the partitions' outlines leave
+nearly without tracks (``runs/top_congestion.rst``).
 
 ``flow/basanite_xbar/placement_plan.tcl`` puts the plan into global
 placement. A register joins its band by its place in the hierarchy, and a

@@ -950,3 +950,23 @@ detailed routing; the DRC column counts the router's markers.
      - 101,016 before rounds
      - n/a
      - n/a
+   * - ``top_congestion``, centre band at 40%, shared partition inputs fed, by hand
+     - ``basanite_xbar``
+     - flow at ``85ecba8`` with the two changes
+     - placement and one global route with no rounds; 0.15 on M3, 0.05 on M4 to M7
+     - -54.4 after placement (40% alone)
+     - -1,090.2 (40% alone)
+     - n/a
+     - 3,903 before rounds (36,213 without the feed, 52,068 at 50%)
+     - n/a
+     - n/a
+   * - ``top_congestion``, first run through ``make``, core reset fed too
+     - ``basanite_xbar``
+     - working tree before the commit of this record
+     - global route converged, 0 overflow after 22 rounds in 27 min; stopped in the stage's clock balance
+     - -144.2 after the tree (SS alone)
+     - -9,288.9 after the tree (SS alone)
+     - -104.1 (SS alone), -75.1 (FF alone) after 3,458 hold cells
+     - 5,992 before rounds, 0 after
+     - n/a
+     - 15,075.9 after the tree

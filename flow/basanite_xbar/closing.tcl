@@ -49,6 +49,11 @@ set hold_buffer_percent 20
 
 # Routing
 set route_layer_adjustment 0.25
+# The layers above M2 carry no cell pins, so the detailed router needs less of
+# their tracks kept back. With 0.25 on every layer the placed top overflowed by
+# 46,859 at global route, and with these by 36,213, both before the shared
+# partition inputs were fed from inside the spine (runs/top_congestion.rst).
+set route_layer_adjustments {M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_setup_margin_ps 5
 
 # Stop detailed routing after 24 iterations
@@ -133,14 +138,25 @@ proc bulk_setup_repair {margin_ps share rounds parasitics} {
       if {$swapped >= $room} {
         break
       }
-      if {[$inst isDoNotTouch] || [drives_clock $inst]} {
+      # The port buffers are kept from repair so that none is removed, and a
+      # swap keeps the buffer: on the placed top the input buffers took 46 ps
+      # of the 320 ps that a slave port's ready has inside the block.
+      set master [[$inst getMaster] getName]
+      set port_buffer [expr {[$inst isDoNotTouch] && [regexp {^BUFx} $master]
+        && [regexp {^[A-Za-z0-9_]+$} [$inst getName]]}]
+      if {([$inst isDoNotTouch] && !$port_buffer) || [drives_clock $inst]} {
         continue
       }
-      set master [[$inst getMaster] getName]
       if {![regexp {^((?!ICG|DLL).*_ASAP7_75t_)(L|R)$} $master -> stem]} {
         continue
       }
-      replace_cell [$inst getName] ${stem}SL
+      if {$port_buffer} {
+        unset_dont_touch [get_cells [$inst getName]]
+        replace_cell [$inst getName] ${stem}SL
+        set_dont_touch [get_cells [$inst getName]]
+      } else {
+        replace_cell [$inst getName] ${stem}SL
+      }
       incr swapped
     }
     puts "Setup round $round: $swapped cells swapped to SLVT"

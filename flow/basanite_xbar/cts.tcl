@@ -127,17 +127,20 @@ while {[llength $pending] > 0} {
     }
   }
 }
+# With the centre band at 40% no bin may reach the limit, and the trunk's
+# buffers then stand where the trunk needs them.
 if {[dict size $hot_bins] == 0} {
-  error [format "no bin of the spine has %.0f%% of its area in cells" [expr {100 * $hot_spot_density}]]
+  puts [format "Hot spot: none, no bin of the spine has %.0f%% of its area in cells" [expr {100 * $hot_spot_density}]]
+} else {
+  set hot_columns {}
+  dict for {key value} $hot_bins {
+    lappend hot_columns [lindex $key 0]
+  }
+  puts [format "Hot spot: %d bins of %.0f um with %.0f%% or more in cells, from x %.1f to %.1f um" \
+    [dict size $hot_bins] $hot_spot_bin_um [expr {100 * $hot_spot_density}] \
+    [expr {$core_left + [tcl::mathfunc::min {*}$hot_columns] * $hot_spot_bin_um}] \
+    [expr {$core_left + ([tcl::mathfunc::max {*}$hot_columns] + 1) * $hot_spot_bin_um}]]
 }
-set hot_columns {}
-dict for {key value} $hot_bins {
-  lappend hot_columns [lindex $key 0]
-}
-puts [format "Hot spot: %d bins of %.0f um with %.0f%% or more in cells, from x %.1f to %.1f um" \
-  [dict size $hot_bins] $hot_spot_bin_um [expr {100 * $hot_spot_density}] \
-  [expr {$core_left + [tcl::mathfunc::min {*}$hot_columns] * $hot_spot_bin_um}] \
-  [expr {$core_left + ([tcl::mathfunc::max {*}$hot_columns] + 1) * $hot_spot_bin_um}]]
 
 # Return the nearest point to a trunk site outside the hot spot
 # The search runs along the trunk first, then across the spine, bin by bin.

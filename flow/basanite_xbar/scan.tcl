@@ -7,6 +7,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set db_block [ord::get_db_block]
 file mkdir $build_dir/reports
 
+# Feed the partition inputs that several partitions share from inside the
+# spine (flow/basanite_xbar/transport.tcl). The scan links' repair below
+# buffers the new trunks.
+source flow/basanite_xbar/transport.tcl
+feed_shared_partition_inputs $partition_master $shared_input_buffer $shared_input_max_tree_loads \
+  $shared_input_edge_margin_um
+
 # Follow a net back through buffers to the net that feeds them
 proc source_net {net} {
   while {$net ne "NULL"} {

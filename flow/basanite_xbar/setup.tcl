@@ -69,6 +69,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 # Design repair may buffer the nets into the port buffers, since the plan can
 # put a port's driver well away from its pin (RSZ-3006 on a slave port ready).
 set port_buffers_in_design_repair 1
-set centre_density 0.50
+set centre_density 0.40
 set return_band_um 4.32
 set west_band_um 20.0
+
+# Partition inputs that several partitions share get one buffer a partition
+# column, inside the spine at least this far from the partition rows, when the
+# trees that feed them reach at most this many loads
+set shared_input_buffer BUFx4f_ASAP7_75t_R
+set shared_input_max_tree_loads 16
+set shared_input_edge_margin_um 12.0

@@ -1,0 +1,206 @@
+# Partition inputs shared by several partitions, fed from inside the spine
+#
+# A net that reaches the same input of several partitions, such as the table
+# port's write data, has its pins in a row along the partitions' spine edges.
+# Its Steiner tree and the repeaters that repair puts on it run along that row,
+# where the partitions' obstructions leave a gcell row of a quarter of its
+# tracks. On the placed top such nets made half the global-route overflow,
+# most of it in gcells inside the partitions' outlines.
+#
+# Each such net is taken back to its source through the repair's buffers, and
+# each partition column then gets a buffer of its own inside the spine, which
+# drives that column's pins, north and south, through one vertical wire. The
+# nets' trunks run between those buffers, each net at its own height in the
+# spine, so that the trunks spread over the spine's height. Design repair then
+# buffers the trunks again. A net of one column has no trunk, and its buffer
+# stands level with its driver.
+
+# Return the net's partition input pins, grouped by column: a dict of x to pins
+# The partitions' clock pins are left to the clock tree. The abstract marks
+# them as signal pins, so the timer tells them.
+proc partition_input_columns {net partition_master} {
+  set columns [dict create]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $partition_master || ![$iterm isInputSignal]
+        || [sta::is_clock [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns $x $iterm
+  }
+  return $columns
+}
+
+# Return whether an instance is a plain buffer that repair may have added
+proc repair_buffer {inst} {
+  return [expr {![$inst isDoNotTouch] && [regexp {^BUFx} [[$inst getMaster] getName]]}]
+}
+
+# Return a buffer's input net
+proc buffer_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Return the net's driving instance, or NULL for a port or an undriven net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Collect the buffers of the tree that a root net drives, and the tree's loads
+proc buffer_tree {net} {
+  set buffers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repair_buffer $inst]} {
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [buffer_tree [$output getNet]] more count
+          lappend buffers {*}$more
+          incr loads $count
+        }
+      }
+    } else {
+      incr loads
+    }
+  }
+  return [list $buffers $loads]
+}
+
+proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads edge_margin_um} {
+  set db_block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # Read the spine from the partition rows, as the placement plan does
+  set middle [expr {([[$db_block getDieArea] yMin] + [[$db_block getDieArea] yMax]) / 2}]
+  set spine_bottom [[$db_block getDieArea] yMin]
+  set spine_top [[$db_block getDieArea] yMax]
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set box [$inst getBBox]
+      if {[$box yMin] > $middle} {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+      } else {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+      }
+    }
+  }
+
+  # Find the nets that reach several partition inputs, and their roots
+  set shared {}
+  set roots [dict create]
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins 0
+    dict for {x column} [partition_input_columns $net $partition_master] {
+      incr pins [llength $column]
+    }
+    if {$pins < 2} {
+      continue
+    }
+    lappend shared [$net getName]
+    set root $net
+    while {[set driver [net_driver $root]] ne "NULL" && [repair_buffer $driver]} {
+      set root [buffer_input_net $driver]
+    }
+    dict lappend roots [$root getName] [$net getName]
+  }
+
+  # Take out the repair's buffers of the smaller trees, and feed their roots
+  # Wide nets such as the resets and the scan enable keep their fanout trees
+  # as they are: fed from the spine, the core reset reached three partitions
+  # 100 to 144 ps late after the tree, behind twelve stages of its fanout
+  # tree. A root is found again after the removal through its driver's
+  # output pin.
+  set removed {}
+  set fed_pins {}
+  set fed_nets {}
+  foreach name [dict keys $roots] {
+    set root [$db_block findNet $name]
+    set driver [net_driver $root]
+    lassign [buffer_tree $root] buffers loads
+    if {$driver ne "NULL" && $loads <= $max_tree_loads} {
+      lappend removed {*}[lmap inst $buffers {$inst getName}]
+      foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend fed_pins [list [$driver getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  # remove_buffers reads its arguments as patterns and, given none that
+  # match, takes out every buffer, so the names are checked and counted.
+  if {[llength $removed] > 0} {
+    foreach name $removed {
+      if {![regexp {^[A-Za-z0-9_]+$} $name]} {
+        error "repair buffer $name has a name that remove_buffers would read as a pattern"
+      }
+    }
+    set before [llength [$db_block getInsts]]
+    remove_buffers {*}$removed
+    set taken [expr {$before - [llength [$db_block getInsts]]}]
+    if {$taken != [llength $removed]} {
+      error "remove_buffers took out $taken cells for [llength $removed] named buffers"
+    }
+  }
+  foreach pin $fed_pins {
+    lassign $pin inst_name mterm_name
+    lappend fed_nets [[[[$db_block findInst $inst_name] findITerm $mterm_name] getNet] getName]
+  }
+
+  # Feed each column of each net from one buffer at the net's own height
+  set fed_nets [lsort -unique $fed_nets]
+  set low [expr {$spine_bottom + round($edge_margin_um * $dbu)}]
+  set high [expr {$spine_top - round($edge_margin_um * $dbu)}]
+  set count [llength $fed_nets]
+  set inserted 0
+  set index 0
+  foreach name $fed_nets {
+    set net [$db_block findNet $name]
+    set columns [partition_input_columns $net $partition_master]
+    if {[dict size $columns] == 0} {
+      incr index
+      continue
+    }
+    # A net of one column has no trunk to spread, so its buffer stands level
+    # with the net's driver, which keeps the wire from the driver shortest.
+    set y [expr {$low + ($high - $low) * ($index + 0.5) / $count}]
+    incr index
+    set driver [net_driver $net]
+    if {[dict size $columns] == 1 && $driver ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found driver_x driver_y
+          set y [expr {min($high, max($low, $driver_y))}]
+        }
+      }
+    }
+    dict for {x column} $columns {
+      set pins [lmap iterm $column {
+        sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name partition_feed_$inserted -net_name partition_feed_net_$inserted
+      incr inserted
+    }
+  }
+  puts "Shared partition inputs: [llength $shared] nets from [dict size $roots] roots; [llength $fed_nets] nets fed by\
+    $inserted column buffers, [llength $removed] repair buffers taken out"
+}

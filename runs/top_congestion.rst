@@ -1,0 +1,174 @@
+Top congestion: the shared partition inputs
+===========================================
+
+At ``85ecba8`` the top's tree stage still overflowed by about 100,000 before
+the global router's rounds (``runs/alias_compare.rst``), and the rounds did
+not converge. This record reads where that overflow lies and which nets make
+it, and changes the flow at its cause.
+
+Every route below is one global route with no extra rounds, in a session of
+its own, as ``make BLOCK-congestion`` runs it. The trials were run by hand on
+copies of the flow at ``85ecba8`` with one setting changed each, from the
+same floorplan.
+
+Where the overflow lies
+-----------------------
+
+Routed with the stage's adjustment of 0.25, the overflow of the tree stage at
+``038e703`` lay in three places: the two ends of the centre band (x = 240 to
+300 um and 360 to 380 um), and a strip along each partition row. In the hot
+cells of the band's ends, short nets make most of the crossings: 8,597 nets
+under 25 um wide and 10 um high, 8,527 under 50 um, against a few hundred of
+the long transport nets. The band's cells fill it at 50%, with about 13 signal
+pins per square micron, against about 4 in the east end.
+
+Two readings ruled out the repair's repeaters as the cause:
+
+- Moving every chain of single-fanout repeaters onto the straight line from
+  its source to its sinks (3,881 chains, 5,886 repeaters) left the tree
+  stage's overflow at 102,026, against 101,016.
+- Routing the clock nets on M5 to M7 only, in place of M4 to M7, raised it
+  (61,243 against 57,458, both with the layer adjustments below).
+
+The centre band's density
+-------------------------
+
+Global routes of the placement stage's database, for three centre-band
+densities and for the centre and east bands joined into one region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow, 0.25 on every layer
+     - Overflow, 0.15 on M3 and 0.05 on M4 to M7
+     - Worst setup path after placement, scan ports aside
+     - Setup TNS after placement
+   * - centre band at 50% (``make`` at ``85ecba8``)
+     - 79,526
+     - 52,068
+     - -43.0 ps
+     - -1,072.0 ps
+   * - centre band at 40%, x = 181 to 394 um
+     - 46,859
+     - 36,213
+     - -54.4 ps
+     - -1,090.2 ps
+   * - centre band at 35%
+     - 43,189
+     - 33,302
+     - not read
+     - -2,106.0 ps
+   * - centre and east joined at 35%, x = 234 to 575 um
+     - 62,986
+     - 41,941
+     - -68.6 ps
+     - -2,176.5 ps
+
+The TNS includes the four scan ports into partitions 3 and 7 (-261.6 ps),
+which the placement stage leaves unstitched for the scan stage. At 40% the
+band's west end was clear, and the overflow left lay along the partition
+rows and in a column at the band's east end (x = 385 to 400 um), where the W
+buffers meet the east end. At 35% the overflow fell little further and the
+TNS doubled. Joined, the band's cells spread towards the slave ports and the
+request paths lengthened.
+
+A global route of the 40% placement with the adjusted layers and 50 rounds
+was stopped after 27 rounds in about 40 minutes.
+
+The partition rows
+------------------
+
+Of the overflow of the 40% placement with the adjusted layers, 18,286 lay in
+gcells at or inside the partitions' spine edges (y above 198.9 um or below
+89.5 um), and 1,831 in the rest of the spine. Gcells inside the partitions
+hold no tracks, since the partition's abstract obstructs M1 to M7 over its
+whole outline, and the gcell row that holds the partition pins keeps about a
+quarter of its tracks. The nets in those gcells were, 20,548 times against
+912, nets with two or more partition input pins: the table port's write data
+and index, and the other inputs that several partitions share, such as
+``tbl_enable`` and the resets. Their pins stand in a row along the spine
+edges, so their Steiner trees ran along that row, as did the repair's
+buffers on them (``max_cap`` buffers at y = 196 um).
+
+The change
+----------
+
+The scan stage now feeds those inputs from inside the spine
+(``flow/basanite_xbar/transport.tcl``): each such net's repair buffers come
+out, back to its driving register, and each partition column gets a
+``BUFx4f`` inside the spine, which drives the column's pins through one
+vertical wire. Each net's buffers stand at a height of their own between 12
+um from either row, and the repair after stitching buffers the trunks. On the
+placed top the trial found 117 such nets from 43 sources, took out 116 repair
+buffers and put in 174 column buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of the placed top, 0.15 on M3, 0.05 on M4 to M7
+     - Overflow
+   * - centre band at 50%
+     - 52,068
+   * - centre band at 50%, shared inputs fed
+     - 7,789
+   * - centre band at 40%
+     - 36,213
+   * - centre band at 40%, shared inputs fed
+     - 3,903
+
+With both, the overflow left is a column at the east end of the centre band,
+near both partition rows (x = 385 to 400 um), and one spot at x = 450 um,
+y = 105 um. The flow now places the centre band at 40% and routes with 0.25
+on M2, 0.15 on M3 and 0.05 on M4 to M7: those layers carry no cell pins, so
+the detailed router needs fewer of their tracks kept back.
+
+Through make
+------------
+
+The first run through ``make`` fed every shared net, the core reset's leaf
+nets included, from the scan stage on. It took the tree stage's overflow
+before the rounds from 101,016 to 5,992, all of it in the column at the
+band's east end (x = 370 to 400 um), where the W buffers stand at the
+busiest cut of the spine:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2269256        767049           33.80%             9 /  0 / 3660
+   M3             3228481        662618           20.52%             0 /  0 /  0
+   M4             2786713        953773           34.23%             9 /  0 / 2047
+   M5             2673746        223989            8.38%             0 /  0 /  0
+   M6             1813079        379031           20.91%             3 /  0 / 285
+   M7             1836485           596            0.03%             0 /  0 /  0
+   Total         14607760       2987056           20.45%            21 /  0 / 5992
+
+.. image:: pictures/basanite_xbar_congestion_shared_inputs.png
+   :alt: Overflow of the tree stage after the change: one column at x 385 to 400 um, strongest near both partition rows
+
+The picture is ``make basanite_xbar-congestion`` of that run.
+
+The global-route stage then routed with no overflow after 22 of its 50
+rounds, in 27 min 27 s, the first converged global route of the top:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2269256        846698           37.31%             0 /  0 /  0
+   M3             3228481        822608           25.48%             0 /  0 /  0
+   M4             2786713       1021572           36.66%             0 /  0 /  0
+   M5             2673746        349155           13.06%             0 /  0 /  0
+   M6             1813079        428689           23.64%             0 /  0 /  0
+   M7             1836485         37974            2.07%             0 /  0 /  0
+   Total         14607760       3506696           24.01%             0 /  0 /  0
+
+That run was stopped in the stage's clock balance, because the tree stage's
+timing, read one corner a session, showed a new miss. At SS the core reset
+reached ``u_master7/rst_n`` 144.2 ps late, and three more partitions' resets
+84.9 to 104.4 ps late: the reset's fanout tree has twelve stages before the
+partitions, and the column buffers added a long wire and a stage. The scan
+stage now leaves trees of more than 16 loads as they are. The other misses
+after the tree were the cycle-2 compares into the alias masks (-91.8 ps) and
+the slave queues' clock gate enables from the slave ports' ready inputs
+(-85.2 ps), of which 46 ps is the port's input buffer. The repair rounds now
+swap the port buffers to SLVT too.
