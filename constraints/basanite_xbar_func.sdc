@@ -39,6 +39,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Slew limit on every pin, the partitions' inputs included, whose timing
+# views state none. The kit's cells state 320 ps; a core reset net reached a
+# partition's rst_n at 438 ps after the tree, unseen by repair.
+set_max_transition 320 [current_design]
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers

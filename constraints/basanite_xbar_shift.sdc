@@ -29,6 +29,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew limit on every pin, the partitions' inputs included, whose timing
+# views state none, as in func
+set_max_transition 320 [current_design]
+
 # Every port, 40% of the shift period outside
 source /opt/signoff/sdc.tcl
 set shift_outside [at_mean_arrival scan_clk]

@@ -963,7 +963,7 @@ detailed routing; the DRC column counts the router's markers.
    * - ``top_congestion``, first run through ``make``, core reset fed too
      - ``basanite_xbar``
      - working tree before the commit of this record
-     - global route converged, 0 overflow after 22 rounds in 27 min; stopped in the stage's clock balance
+     - global route converged, 0 overflow after 22 rounds in 27 min; stopped in the stage's design repair
      - -144.2 after the tree (SS alone)
      - -9,288.9 after the tree (SS alone)
      - -104.1 (SS alone), -75.1 (FF alone) after 3,458 hold cells

@@ -162,8 +162,9 @@ rounds, in 27 min 27 s, the first converged global route of the top:
    M7             1836485         37974            2.07%             0 /  0 /  0
    Total         14607760       3506696           24.01%             0 /  0 /  0
 
-That run was stopped in the stage's clock balance, because the tree stage's
-timing, read one corner a session, showed a new miss. At SS the core reset
+That run was stopped in the stage's design repair, which had not reported
+its first progress line after three minutes, because the tree stage's timing,
+read one corner a session, showed a new miss. At SS the core reset
 reached ``u_master7/rst_n`` 144.2 ps late, and three more partitions' resets
 84.9 to 104.4 ps late: the reset's fanout tree has twelve stages before the
 partitions, and the column buffers added a long wire and a stage. The scan
@@ -172,3 +173,40 @@ after the tree were the cycle-2 compares into the alias masks (-91.8 ps) and
 the slave queues' clock gate enables from the slave ports' ready inputs
 (-85.2 ps), of which 46 ps is the port's input buffer. The repair rounds now
 swap the port buffers to SLVT too.
+
+Slew limit on the partition pins
+--------------------------------
+
+The partitions' timing views state no slew limit on their inputs, so repair
+never saw the 438 ps at ``u_master7/rst_n`` behind a BUFx24 that drove 230
+um of wire. Both constraint files now set 320 ps, the kit's limit, on every
+pin. A trial by hand from the floorplan with that change alone, at one
+corner a session after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``make`` at ``413b0aa``
+     - with the slew limit
+   * - worst setup path after placement
+     - -261.6 ps, a scan port into a partition (-43 ps without the scan ports)
+     - -57.1 ps, ``tbl_enable`` into a partition
+   * - setup WNS at SS after the tree
+     - -121.6 ps, ``u_master7/rst_n``
+     - -106.4 ps, ``u_master7/rst_n``
+   * - setup TNS at SS after the tree
+     - -8,024.5 ps
+     - -8,231.4 ps
+   * - hold WNS after the tree, SS / FF
+     - -104.1 / -75.1 ps
+     - -96.0 / -74.9 ps
+   * - overflow before the router's rounds
+     - 6,295
+     - 6,431
+
+With the slew mended, the reset still arrives 106 ps late: one register,
+``core_reset_n``, drives the core reset through a fanout tree of twenty
+stages to every partition and register of the top, within one cycle, and the
+east partitions' pins are its farthest loads.
+

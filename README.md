@@ -45,11 +45,19 @@ from 800.8 to 605.2 ps, and setup at SS after the tree from -286.4 to
 -161.0 ps; the make build at `b38e27f` gave the same figures. With that
 gate also swapped to the tree's gate cell (trial 11) `cfgclk_en` meets setup
 and the tree stage leaves -92.5 ps at SS, on the slave queues' clock gate
-enables. The changed top has
-been built through its clock tree, and its global route was stopped after
-20 of 50 rounds in an hour, so the top's layout and
-sign-off figures below are still the first GDS's, from the RTL before both
-changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
+enables. The changed top's global route then still did not converge. Its
+overflow lay, for half, in gcells inside the partitions' outlines, made by
+the inputs that several partitions share (the table port's write data and
+index), whose pins stand in a row along the partitions' spine edges, and for
+the rest at the two ends of the centre band, whose cells filled it at 50%
+(`runs/top_congestion.rst`). The scan stage now feeds those shared inputs
+from buffers inside the spine, the centre band is placed at 40%, and the
+layers above M3 keep 5% of their tracks back. That took the tree stage's
+overflow before the router's rounds from 101,016 to 5,992, and the top's
+global route converged for the first time, with no overflow after 22 rounds
+in 27 minutes (commit `413b0aa`). Its timing is not yet near closure, so it
+has not been routed in detail, and the top's layout and sign-off figures
+below are still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
 masks, and changed once after it, at `7ea9937` for the alias compare, which
 was reviewed as cases R15 to R18. Bench figures
 come from the whole sign-off runs, which run the top's bench with the
@@ -76,6 +84,7 @@ partition in it; each other row names its run and commit.
 | Top after the tree, compare on 14 line bits, chains by clock gate, configuration gate at its port and swapped to the tree's gate cell, SS or FF alone | trunk at most 300 ps; registers at most 558 ps | trunk 333.8 ps and registers aimed at 591.8 ps at the tree's estimate; setup -92.5 ps (TNS -6,758 ps) on the slave queues' clock gate enables; hold -58.7 ps at FF after 3,259 hold cells | `runs/alias_compare.rst`, trial 11, and `make` at `038e703` with the same figures |
 | Top setup and hold after the tree, spine placed by plan, compare on 14 line bits, SS or FF alone | none (routing follows) | setup -327.2 ps (TNS -39,951 ps), led by clock gate enables (`cfgclk_en`, then the slave ports' ready inputs at -174.3 ps); hold -74.6 ps at SS after 10,249 hold cells, 6,941 of them on scan links | `runs/alias_compare.rst`, RTL of `7ea9937` with the scan and tree stages of `9875464` |
 | Top global route with the spine placed by plan, overflow before the router's rounds | no overflow | 129,752 with 30 line bits in the alias compare, 97,237 with 14 (the compare's hot spot gone; the band ends and partition rows left) | `runs/alias_compare.rst`, `9875464` and the RTL of `7ea9937` |
+| Top global route, spine placed by plan at 40%, shared partition inputs fed from the spine | no overflow | 5,992 before the router's rounds after the tree, 0 after 22 rounds in 27 min (24.0% of the capacity used) | `runs/top_congestion.rst`, `make` at `413b0aa` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
 | Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 19 min at 12 threads; 59,773 after the first) | `runs/top_first_pass.rst`, `de66bad` |
@@ -158,17 +167,12 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   ports' ready inputs into the slave queues' clock gates, which have 320 ps
   inside the block. The changed top's global routing still has to
   converge and be routed in detail (`runs/alias_compare.rst`)
-- the top's global routing: with the compare narrowed, the overflow before
-  the router's rounds sits at the centre band's two ends and along both
-  partition rows, mostly on M4, and the centre band holds 57 to 69% cells
-  after the tree. A route with every layer's adjustment at 0.10 in place of
-  0.25 halved the overflow but left 39,590 on M4 while M6 and M7 had room,
-  so the next run should look at layer assignment. 6,941 of the tree
-  stage's 10,249 hold cells repaired scan
-  links between flip-flops on different clock gates or taps. The scan stage
-  now orders each chain by clock gate, which left 3,136 hold cells in a
-  trial and did not change the overflow (100,890); the make build has not
-  been run with that order
+- the top's global-route stage after its route: the route converges
+  (`runs/top_congestion.rst`), but the stage's design repair on the routed
+  parasitics had printed no progress line after 30 minutes, so the stage's
+  repair and hold rounds have not been seen to end on this layout. The
+  overflow left before the router's rounds is one column at the centre
+  band's east end, where the W buffers stand at the spine's busiest cut
 - alias compare on the window offset: windows of different bases in one
   alias group are still safe, but a master that reads through one and
   writes through the other at equal offsets falls to about a fifth of its
