@@ -97,6 +97,9 @@ Margins
    * - typical-only views
      - 0.90 early, 1.10 late, cell delays
      - ``fakeram7_256x32``
+   * - slew limit
+     - 320 ps
+     - every pin of the top, in both modes
 
 The SRAM's Liberty is a typical view alone, so it is derated by 10% in both
 partition SDCs. At the top the SRAMs are inside the partition's timing model,
@@ -105,6 +108,11 @@ netlist flat. The top derates the partition instances by the common 5% only
 because their models are written for each corner, slow, typical and fast.
 Sign-off treats an instance whose slow or fast view equals its typical one as
 typical-only, and then asks for 10% on it.
+
+The top's SDCs set the kit's 320 ps slew limit on every pin, because the
+partitions' timing views state no limit on their inputs. Without it, repair
+left a core reset net at 438 ps into a partition's ``rst_n`` after the tree
+(``runs/top_congestion.rst``).
 
 Case analysis
 -------------
