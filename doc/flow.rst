@@ -385,11 +385,15 @@ Routing and finishing
 Global routing uses M2 to M6 at the partition and M2 to M7 at the top, clock
 nets from M4 up, with a 0.25 capacity adjustment on every layer. The
 partition reserves 50% of M2 and 40% of M3 instead, to leave room for pin
-access. With 0.25 there the first detailed routing pass took 42 minutes and
+access. The top reserves 25% of M2, 15% of M3 and 5% of M4 to M7, which
+carry no cell pins (``runs/top_congestion.rst``). With 0.25 there the first detailed routing pass took 42 minutes and
 left 11,534 markers, most of them end-of-line keep-outs on M2 and spacing on
 M3. Setup and
 hold are repaired again on the global routes, and the changed nets are
-rerouted incrementally. ASAP7 states no antenna rules, so ``check_antennas``
+rerouted incrementally. At the top the design repair of that stage reads
+placement estimates, as the hold insertion does: on routed parasitics every
+move of it routed its nets again, and on the converged top it had printed
+no progress line after 50 minutes. ASAP7 states no antenna rules, so ``check_antennas``
 only confirms that. Detailed routing runs up to 64 iterations and the stage
 fails on any marker left.
 

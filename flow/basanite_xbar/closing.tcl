@@ -263,5 +263,26 @@ if {[info commands repair_timing_all] eq ""} {
   }
 }
 
+# Repair the design on placement estimates in the global-route stage
+# The stage repairs inside an incremental global route, where every move of
+# the repair on routed parasitics routes its nets again. On the converged top
+# (runs/top_congestion.rst) that repair had printed no progress line after 50
+# minutes. Slew and capacitance were repaired on placement estimates in the
+# placement, scan and tree stages, and the route took no detours to speak of
+# (24% of the capacity used), so the stage repairs on the same estimates and
+# routes the changed nets once, when its incremental route ends.
+if {[info commands repair_design_all] eq ""} {
+  rename repair_design repair_design_all
+  proc repair_design {args} {
+    if {[file rootname [file tail [info script]]] eq "global_route"} {
+      estimate_parasitics -placement
+      repair_design_all {*}$args
+      estimate_parasitics -global_routing
+    } else {
+      repair_design_all {*}$args
+    }
+  }
+}
+
 # Fill, from the widest
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
