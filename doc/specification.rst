@@ -887,9 +887,13 @@ cycle budgets (see Latency budget).
   partition's request into its buffer and through the compares of the
   offered entry with every head of the other kind and every tracker entry.
   The compares need all heads and trackers, so they share one band with
-  them, and that band is centred on the die's north-south mid-line. The
+  them, and the compares stand at the die's north-south mid-line. The
   requests of partitions 0 and 4 then cross as much spine as those of
-  partitions 3 and 7.
+  partitions 3 and 7. The placer puts the compares west of their band's
+  centre, so the band is centred 30 um east of the mid-line: centred on it,
+  the alias masks stood at x = 238 to 281 um and the requests of partitions
+  3 and 7 missed by up to 92 ps after the tree; 30 um east, they stand at
+  x = 287 to 309 um (``runs/top_congestion.rst``).
 - Cycles 3 and 4 stay inside the centre band, because the grant and the
   payload multiplexers read only the heads, masks, trackers and issue
   registers.
@@ -912,8 +916,8 @@ cycle budgets (see Latency budget).
        sample or drive the configuration port
      - as placed, under 5%
    * - centre
-     - centred on the mid-line, as long as its cells need at the target
-       density (213 um, from x = 181 to 394 um)
+     - centred 30 um east of the mid-line, as long as its cells need at the
+       target density (213 um, from x = 211 to 424 um)
      - request buffers and their heads, offered-entry compares and wait
        masks, trackers, arbiters and grants, issue registers, payload
        multiplexers and crossbar output registers, W buffers, W order and
@@ -924,7 +928,7 @@ cycle budgets (see Latency budget).
      - from the centre band to the core's east edge
      - slave port queues and slices, slave port registers, R and B input
        registers and R and B arbiters
-     - as placed, about 18%
+     - as placed, about 22%
    * - return strips
      - 4.32 um high along each partition's spine edge, over its column
      - that master's R and B registers and the credits into its partition

@@ -210,3 +210,58 @@ With the slew mended, the reset still arrives 106 ps late: one register,
 stages to every partition and register of the top, within one cycle, and the
 east partitions' pins are its farthest loads.
 
+Where the compares stand
+------------------------
+
+With the centre band centred on the die's middle, the placer put the alias
+masks of all eight masters at x = 238 to 281 um, west of the band's centre
+(x = 288 um), so that the cycle-2 requests of partitions 3 and 7 crossed
+about 75 um more spine than those of partitions 0 and 4; after the tree the
+masks of masters 2, 3, 6 and 7 missed by up to 92 ps at SS, and those of the
+western masters did not appear among the misses. Three trials by hand, each
+from the floorplan with the slew limit, read after the tree one corner a
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup WNS at SS
+     - Setup TNS at SS
+     - Hold WNS at SS / FF
+     - Overflow before the rounds
+     - Worst paths
+   * - slew limit alone (as ``make`` at ``75733ed``)
+     - -106.4 ps
+     - -8,231.4 ps
+     - -96.0 / -74.9 ps
+     - 6,431
+     - ``u_master7/rst_n``, then the masks of masters 3 and 7
+   * - the masks and their compares in a region of their own at the middle,
+       at 40% (x = 254 to 322 um)
+     - -76.3 ps
+     - -2,190.3 ps
+     - -51.7 / -67.7 ps
+     - 22,333
+     - clock gate enables, ``u_master7/rst_n`` (-55.7 ps), the trackers' frees
+   * - the same region at 30% (92 um)
+     - -84.6 ps
+     - -3,840.8 ps
+     - -57.5 / -81.6 ps
+     - 10,841
+     - clock gate enables, the trackers' frees
+   * - the centre band centred 30 um east of the middle (x = 211 to 424 um)
+     - -52.3 ps
+     - -6,812.6 ps
+     - -53.2 / -62.7 ps
+     - 4,973
+     - slave 0's R input skid registers, ``mst_awaddr[31]`` into the
+       partitions, an AR grant credit
+
+A region of their own packed the compare cone (22,457 cells) and brought its
+hot spot back. With the band shifted, the masks stand at x = 287 to 309 um,
+and none of the compares, the core reset into the partitions or the clock
+gate enables is among the 40 worst endpoints, the 40th of which misses by
+42.1 ps; the overflow falls too. The flow now centres the
+band 30 um east of the middle (``centre_offset_um``).
+

@@ -231,16 +231,18 @@ foreach inst [$db_block getInsts] {
 }
 
 # Size the bands
-# The centre band is centred on the die's middle, so that the requests of the
-# outer partitions cross equal lengths of spine in cycle 2, and is as long as
-# its cells need at the plan's density. The return registers take a thin strip
-# along each partition's spine edge.
+# The centre band is centred east of the die's middle by the plan's offset,
+# so that the compares, which the placer puts west of the band's centre, sit
+# near the middle and the requests of the outer partitions cross about equal
+# lengths of spine in cycle 2. It is as long as its cells need at the plan's
+# density. The return registers take a thin strip along each partition's
+# spine edge.
 set band_bottom [expr {$spine_bottom + round($return_band_um * $dbu)}]
 set band_top [expr {$spine_top - round($return_band_um * $dbu)}]
 set band_height [expr {$band_top - $band_bottom}]
 set centre_length [expr {round([dict get $unit_area centre] / ($centre_density * $band_height))}]
-set centre_west [expr {$middle - $centre_length / 2}]
-set centre_east [expr {$middle + $centre_length / 2}]
+set centre_west [expr {$middle + round($centre_offset_um * $dbu) - $centre_length / 2}]
+set centre_east [expr {$middle + round($centre_offset_um * $dbu) + $centre_length / 2}]
 set west_length [expr {max(round($west_band_um * $dbu), round([dict get $unit_area west] / ($centre_density * $band_height)))}]
 set boxes [dict create \
   west [list [$core xMin] $band_bottom [expr {[$core xMin] + $west_length}] $band_top] \

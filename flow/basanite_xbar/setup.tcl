@@ -70,6 +70,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 # put a port's driver well away from its pin (RSZ-3006 on a slave port ready).
 set port_buffers_in_design_repair 1
 set centre_density 0.40
+# Centred 30 um east of the die's middle: centred on it, the placer put the
+# alias masks and their compares at x = 238 to 281 um, and the requests of
+# partitions 3 and 7 missed by up to 92 ps after the tree. Shifted, the masks
+# stand at x = 287 to 309 um.
+set centre_offset_um 30.0
 set return_band_um 4.32
 set west_band_um 20.0
 
