@@ -397,6 +397,10 @@ no progress line after 50 minutes. ASAP7 states no antenna rules, so ``check_ant
 only confirms that. Detailed routing runs up to 64 iterations and the stage
 fails on any marker left.
 
+The top's detailed routing, over two hours and 36 GB, is started only from
+a global route with no overflow and with setup at SS after the tree within
+about -30 ps, read in a session of that corner alone.
+
 The top's detailed routing stops after 24 iterations
 (``flow/basanite_xbar/closing.tcl``), because its first iteration alone takes
 an hour and leaves about 60,000 markers. It fails on any marker left, as the

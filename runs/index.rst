@@ -970,3 +970,43 @@ detailed routing; the DRC column counts the router's markers.
      - 5,992 before rounds, 0 after
      - n/a
      - 15,075.9 after the tree
+   * - ``top_congestion``, 320 ps slew limit on every pin, by hand
+     - ``basanite_xbar``
+     - scripts of ``2a01a01``
+     - floorplan to tree; one corner a session
+     - -106.4 after the tree (SS alone)
+     - -8,231.4
+     - -96.0 (SS), -74.9 (FF) after 3,613 hold cells
+     - 6,431 before rounds
+     - n/a
+     - n/a
+   * - ``top_congestion``, alias masks in a region of their own at 40%, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - floorplan to tree; one corner a session
+     - -76.3 after the tree (SS alone)
+     - -2,190.3
+     - -51.7 (SS), -67.7 (FF)
+     - 22,333 before rounds
+     - n/a
+     - n/a
+   * - ``top_congestion``, alias masks in a region of their own at 30%, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - floorplan to tree; one corner a session
+     - -84.6 after the tree (SS alone)
+     - -3,840.8
+     - -57.5 (SS), -81.6 (FF)
+     - 10,841 before rounds
+     - n/a
+     - n/a
+   * - ``top_congestion``, centre band 30 um east of the middle, by hand
+     - ``basanite_xbar``
+     - scripts of ``d0cb2d5``
+     - floorplan to tree; one corner a session
+     - -52.3 after the tree (SS alone)
+     - -6,812.6
+     - -53.2 (SS), -62.7 (FF)
+     - 4,973 before rounds
+     - n/a
+     - n/a

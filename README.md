@@ -55,9 +55,16 @@ from buffers inside the spine, the centre band is placed at 40%, and the
 layers above M3 keep 5% of their tracks back. That took the tree stage's
 overflow before the router's rounds from 101,016 to 5,992, and the top's
 global route converged for the first time, with no overflow after 22 rounds
-in 27 minutes (commit `413b0aa`). Its timing is not yet near closure, so it
-has not been routed in detail, and the top's layout and sign-off figures
-below are still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
+in 27 minutes (commit `413b0aa`). A 320 ps slew limit on every pin, the
+partitions' inputs included (their views state none), and the centre band
+placed 30 um east of the die's middle, so that the alias compares stand at
+the middle, then took the tree stage's setup at SS from -121.6 to -52.3 ps
+and hold at SS from -104.1 to -53.2 ps in a trial of the committed scripts
+(`d0cb2d5`). The global-route stage's design repair now reads placement
+estimates, because on routed parasitics inside the incremental route it had
+printed no progress line after 50 minutes. The top has not been routed in
+detail since the first GDS, so its layout and sign-off figures below are
+still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
 masks, and changed once after it, at `7ea9937` for the alias compare, which
 was reviewed as cases R15 to R18. Bench figures
 come from the whole sign-off runs, which run the top's bench with the
@@ -84,6 +91,7 @@ partition in it; each other row names its run and commit.
 | Top after the tree, compare on 14 line bits, chains by clock gate, configuration gate at its port and swapped to the tree's gate cell, SS or FF alone | trunk at most 300 ps; registers at most 558 ps | trunk 333.8 ps and registers aimed at 591.8 ps at the tree's estimate; setup -92.5 ps (TNS -6,758 ps) on the slave queues' clock gate enables; hold -58.7 ps at FF after 3,259 hold cells | `runs/alias_compare.rst`, trial 11, and `make` at `038e703` with the same figures |
 | Top setup and hold after the tree, spine placed by plan, compare on 14 line bits, SS or FF alone | none (routing follows) | setup -327.2 ps (TNS -39,951 ps), led by clock gate enables (`cfgclk_en`, then the slave ports' ready inputs at -174.3 ps); hold -74.6 ps at SS after 10,249 hold cells, 6,941 of them on scan links | `runs/alias_compare.rst`, RTL of `7ea9937` with the scan and tree stages of `9875464` |
 | Top global route with the spine placed by plan, overflow before the router's rounds | no overflow | 129,752 with 30 line bits in the alias compare, 97,237 with 14 (the compare's hot spot gone; the band ends and partition rows left) | `runs/alias_compare.rst`, `9875464` and the RTL of `7ea9937` |
+| Top after the tree, band 30 um east of the middle, 320 ps slew limit, SS or FF alone | none (routing follows) | setup -52.3 ps (TNS -6,813 ps) on slave 0's R input skid registers, `mst_awaddr[31]` and an AR grant credit; hold -53.2 ps at SS, -62.7 ps at FF; 4,973 overflow before the router's rounds | `runs/top_congestion.rst`, trial of the scripts of `d0cb2d5` |
 | Top global route, spine placed by plan at 40%, shared partition inputs fed from the spine | no overflow | 5,992 before the router's rounds after the tree, 0 after 22 rounds in 27 min (24.0% of the capacity used) | `runs/top_congestion.rst`, `make` at `413b0aa` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
@@ -165,8 +173,14 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   gate enables. With the configuration gate beside its port and swapped to
   the tree's gate cell (trials 10 and 11) it leaves -92.5 ps, on the slave
   ports' ready inputs into the slave queues' clock gates, which have 320 ps
-  inside the block. The changed top's global routing still has to
-  converge and be routed in detail (`runs/alias_compare.rst`)
+  inside the block (`runs/alias_compare.rst`). With the shared partition
+  inputs fed from the spine, the band at 40% and 30 um east of the middle,
+  and the slew limit, a trial of the scripts of `d0cb2d5` leaves -52.3 ps at
+  SS after the tree, on slave 0's R input skid registers, the master ports'
+  `mst_awaddr[31]` into the partitions and an AR grant credit. The flow
+  starts the top's detailed routing only from a converged global route
+  with setup at SS after the tree within about -30 ps, so the top has not
+  been routed in detail again (`runs/top_congestion.rst`)
 - the top's global-route stage after its route: the route converges
   (`runs/top_congestion.rst`), but the stage's design repair on the routed
   parasitics had printed no progress line after 30 minutes, so the stage's
