@@ -1010,3 +1010,14 @@ detailed routing; the DRC column counts the router's markers.
      - 4,973 before rounds
      - n/a
      - n/a
+   * - ``top_congestion``, centre band 30 um east, global-route stage, by hand
+     - ``basanite_xbar``
+     - scripts of ``d0cb2d5`` (``make`` reproduced the tree stage)
+     - global route converged, 0 overflow after 35 rounds in 37 min; routed clock registers 614.1 to 657.6 ps
+     - -1,684.9 (both corners loaded, routed parasitics), on detoured nets
+     - -811,082.5
+     - -372.6 (FF), -250.2 (SS), both loaded, after 2,547 hold cells
+     - 4,973 before rounds, 0 after
+     - n/a
+     - n/a
+

@@ -265,3 +265,34 @@ gate enables is among the 40 worst endpoints, the 40th of which misses by
 42.1 ps; the overflow falls too. The flow now centres the
 band 30 um east of the middle (``centre_offset_um``).
 
+The global-route stage
+----------------------
+
+``make`` at ``d0cb2d5`` reproduced the shifted band's trial through the tree
+(overflow 4,973; setup -52.3 ps at SS alone, hold -53.2 ps at SS and -62.7 ps
+at FF). The trial's global-route stage, run by hand with the committed
+scripts at 4 threads:
+
+- The route converged, with no overflow after 35 of its 50 rounds, in
+  37 min 12 s (24.0% of the capacity used).
+- The design repair on placement estimates took seconds and inserted 13
+  buffers on 7 nets.
+- The clock balance on the routed clock nets put the registers at a mean of
+  634.4 ps, 614.1 to 657.6 ps from the 1st to the 99th percentile (578.7 to
+  667.3 ps before), and the eight partition pins at 370.8 to 371.5 ps.
+- The stage's setup, read with both corners loaded on the routed parasitics,
+  is -1,684.9 ps (TNS -811,082.5 ps), and hold -372.6 ps at FF and -250.2 ps
+  at SS, after 6,915 SLVT swaps and 2,547 hold cells.
+
+The setup misses are nets that the router's rounds took far around the
+congestion. On the worst path, from the configuration slave's request
+register to the sequencer's read data, a repeater's output net of two pins
+and 46 um between them carries 90.5 fF on its routed parasitics, and the
+NOR2 that it drives switches in 820 ps with a 538 ps slew; the next net, of
+11 pins and 185 um, carries 116.5 fF. The W crossbar's paths into slave 1's
+W queue miss by up to 1,300 ps the same way. The design repair reads
+placement estimates, on which those nets are short, so it did not see them.
+A route that converges in fewer rounds, with fewer detours, or a repair of
+the detoured nets on their routed parasitics, is the next step; the top
+was not routed in detail.
+

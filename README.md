@@ -62,8 +62,12 @@ the middle, then took the tree stage's setup at SS from -121.6 to -52.3 ps
 and hold at SS from -104.1 to -53.2 ps in a trial of the committed scripts
 (`d0cb2d5`). The global-route stage's design repair now reads placement
 estimates, because on routed parasitics inside the incremental route it had
-printed no progress line after 50 minutes. The top has not been routed in
-detail since the first GDS, so its layout and sign-off figures below are
+printed no progress line after 50 minutes. With the band shifted the route
+converged after 35 rounds, but on its routed parasitics setup reads
+-1,684.9 ps, on nets that the router's rounds took far around the
+congestion (a two-pin net of 46 um carrying 90.5 fF), which the repair on
+placement estimates does not see. The top has not been routed in detail
+since the first GDS, so its layout and sign-off figures below are
 still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
 masks, and changed once after it, at `7ea9937` for the alias compare, which
 was reviewed as cases R15 to R18. Bench figures
@@ -181,12 +185,15 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   starts the top's detailed routing only from a converged global route
   with setup at SS after the tree within about -30 ps, so the top has not
   been routed in detail again (`runs/top_congestion.rst`)
-- the top's global-route stage after its route: the route converges
-  (`runs/top_congestion.rst`), but the stage's design repair on the routed
-  parasitics had printed no progress line after 30 minutes, so the stage's
-  repair and hold rounds have not been seen to end on this layout. The
-  overflow left before the router's rounds is one column at the centre
+- the top's global-route stage: the route converges (0 overflow after 35
+  rounds with the band 30 um east), and its design repair, now on placement
+  estimates, ends in seconds, but on the routed parasitics setup is
+  -1,684.9 ps and hold -372.6 ps at FF (both corners loaded), on nets that
+  the router's rounds detoured around the congestion left at the centre
   band's east end, where the W buffers stand at the spine's busiest cut
+  (`runs/top_congestion.rst`). The repair on routed parasitics, which would
+  see them, had printed no progress line after 50 minutes inside the
+  incremental route
 - alias compare on the window offset: windows of different bases in one
   alias group are still safe, but a master that reads through one and
   writes through the other at equal offsets falls to about a fifth of its
