@@ -1012,7 +1012,7 @@ detailed routing; the DRC column counts the router's markers.
      - n/a
    * - ``top_congestion``, centre band 30 um east, global-route stage, by hand
      - ``basanite_xbar``
-     - scripts of ``d0cb2d5`` (``make`` reproduced the tree stage)
+     - scripts of ``d0cb2d5``; ``make`` at ``d0cb2d5`` gave the same figures in 2,724 s
      - global route converged, 0 overflow after 35 rounds in 37 min; routed clock registers 614.1 to 657.6 ps
      - -1,684.9 (both corners loaded, routed parasitics), on detoured nets
      - -811,082.5

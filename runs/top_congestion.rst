@@ -284,6 +284,9 @@ scripts at 4 threads:
   is -1,684.9 ps (TNS -811,082.5 ps), and hold -372.6 ps at FF and -250.2 ps
   at SS, after 6,915 SLVT swaps and 2,547 hold cells.
 
+``make basanite_xbar-grt`` at ``d0cb2d5`` then gave the same figures, in
+2,724 s at 10 threads.
+
 The setup misses are nets that the router's rounds took far around the
 congestion. On the worst path, from the configuration slave's request
 register to the sequencer's read data, a repeater's output net of two pins

@@ -63,8 +63,8 @@ and hold at SS from -104.1 to -53.2 ps in a trial of the committed scripts
 (`d0cb2d5`). The global-route stage's design repair now reads placement
 estimates, because on routed parasitics inside the incremental route it had
 printed no progress line after 50 minutes. With the band shifted the route
-converged after 35 rounds, but on its routed parasitics setup reads
--1,684.9 ps, on nets that the router's rounds took far around the
+converged after 35 rounds (`make` at `d0cb2d5`), but on its routed
+parasitics setup reads -1,684.9 ps, on nets that the router's rounds took far around the
 congestion (a two-pin net of 46 um carrying 90.5 fF), which the repair on
 placement estimates does not see. The top has not been routed in detail
 since the first GDS, so its layout and sign-off figures below are
