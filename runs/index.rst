@@ -1020,4 +1020,63 @@ detailed routing; the DRC column counts the router's markers.
      - 4,973 before rounds, 0 after
      - n/a
      - n/a
-
+   * - ``top_congestion``, repeater chains moved onto their source-to-sink lines, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - one global route of the tree stage's database at ``038e703``, no rounds
+     - n/a
+     - n/a
+     - n/a
+     - 102,026 before rounds (101,016 without)
+     - n/a
+     - n/a
+   * - ``top_congestion``, clock nets on M5 to M7 only, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - one global route of the tree stage's database at ``038e703``, no rounds, adjusted layers
+     - n/a
+     - n/a
+     - n/a
+     - 61,243 before rounds (57,458 on M4 to M7)
+     - n/a
+     - n/a
+   * - ``top_congestion``, centre band at 35%, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - placement and one global route, no rounds
+     - n/a
+     - -2,106.0 after placement
+     - n/a
+     - 43,189 (0.25), 33,302 (adjusted layers)
+     - n/a
+     - n/a
+   * - ``top_congestion``, centre and east bands joined at 35%, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - placement and one global route, no rounds
+     - -68.6 after placement
+     - -2,176.5
+     - n/a
+     - 62,986 (0.25), 41,941 (adjusted layers)
+     - n/a
+     - n/a
+   * - ``top_congestion``, centre band at 40%, global route with 50 rounds, shared inputs not fed, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - global route of the placed top, stopped after 27 rounds in about 40 min
+     - n/a
+     - n/a
+     - n/a
+     - 36,213 before rounds, not converged
+     - n/a
+     - n/a
+   * - ``top_congestion``, ``make basanite_xbar-grt`` at ``413b0aa``
+     - ``basanite_xbar``
+     - ``413b0aa``
+     - global route converged; stopped after 50 min in the stage's design repair on routed parasitics, no progress line printed
+     - -121.6 after the tree (SS alone)
+     - -8,024.5
+     - -104.1 (SS), -75.1 (FF) after the tree
+     - 6,295 before rounds, 0 after
+     - n/a
+     - n/a

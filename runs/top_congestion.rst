@@ -285,7 +285,20 @@ scripts at 4 threads:
   at SS, after 6,915 SLVT swaps and 2,547 hold cells.
 
 ``make basanite_xbar-grt`` at ``d0cb2d5`` then gave the same figures, in
-2,724 s at 10 threads.
+2,724 s at 10 threads. In that build the scan stage found 34 nets that reach
+several partition inputs, from 9 sources, and fed 8 of them with 32 column
+buffers after taking out 50 repair buffers: with the slew limit, the
+placement's repair had already split most table port trees so that each of
+their nets reaches one partition pin.
+
+.. image:: pictures/basanite_xbar_congestion_shifted_band.png
+   :alt: Overflow of the tree stage with the band 30 um east: a column at x 415 to 430 um near both partition rows and a thin strip along the south row
+
+.. image:: pictures/basanite_xbar_shifted_band_grt.png
+   :alt: The top after the global-route stage: the centre band from x 211 to 424 um, the east band beyond it, the west spine nearly empty
+
+The pictures are ``make basanite_xbar-congestion`` and ``make
+PICTURE_STAGE=5_1_grt basanite_xbar-picture`` of that build.
 
 The setup misses are nets that the router's rounds took far around the
 congestion. On the worst path, from the configuration slave's request

@@ -11,7 +11,7 @@ levels: the master partition `xbar_master` (one per core, with its two window
 SRAMs), hardened once and placed eight times, and the top `basanite_xbar`,
 which holds the crossbar spine, the slave ports and the configuration logic.
 
-![The top after scan stitching with the alias compare on 14 line bits (runs/alias_compare.rst): eight partitions in two rows, the spine's logic between them in a centre band and an east band](runs/pictures/basanite_xbar_alias_offset_scan.png)
+![The top after its global-route stage in make at d0cb2d5 (runs/top_congestion.rst): eight partitions in two rows, the spine's logic between them in a centre band 30 um east of the middle and an east band, not yet routed in detail](runs/pictures/basanite_xbar_shifted_band_grt.png)
 
 **Status: the partition is signed off; the top is not.** The partition
 `xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `181f12e`,
@@ -60,7 +60,7 @@ partitions' inputs included (their views state none), and the centre band
 placed 30 um east of the die's middle, so that the alias compares stand at
 the middle, then took the tree stage's setup at SS from -121.6 to -52.3 ps
 and hold at SS from -104.1 to -53.2 ps in a trial of the committed scripts
-(`d0cb2d5`). The global-route stage's design repair now reads placement
+(`d0cb2d5`, reproduced by `make`). The global-route stage's design repair now reads placement
 estimates, because on routed parasitics inside the incremental route it had
 printed no progress line after 50 minutes. With the band shifted the route
 converged after 35 rounds (`make` at `d0cb2d5`), but on its routed
@@ -95,8 +95,9 @@ partition in it; each other row names its run and commit.
 | Top after the tree, compare on 14 line bits, chains by clock gate, configuration gate at its port and swapped to the tree's gate cell, SS or FF alone | trunk at most 300 ps; registers at most 558 ps | trunk 333.8 ps and registers aimed at 591.8 ps at the tree's estimate; setup -92.5 ps (TNS -6,758 ps) on the slave queues' clock gate enables; hold -58.7 ps at FF after 3,259 hold cells | `runs/alias_compare.rst`, trial 11, and `make` at `038e703` with the same figures |
 | Top setup and hold after the tree, spine placed by plan, compare on 14 line bits, SS or FF alone | none (routing follows) | setup -327.2 ps (TNS -39,951 ps), led by clock gate enables (`cfgclk_en`, then the slave ports' ready inputs at -174.3 ps); hold -74.6 ps at SS after 10,249 hold cells, 6,941 of them on scan links | `runs/alias_compare.rst`, RTL of `7ea9937` with the scan and tree stages of `9875464` |
 | Top global route with the spine placed by plan, overflow before the router's rounds | no overflow | 129,752 with 30 line bits in the alias compare, 97,237 with 14 (the compare's hot spot gone; the band ends and partition rows left) | `runs/alias_compare.rst`, `9875464` and the RTL of `7ea9937` |
-| Top after the tree, band 30 um east of the middle, 320 ps slew limit, SS or FF alone | none (routing follows) | setup -52.3 ps (TNS -6,813 ps) on slave 0's R input skid registers, `mst_awaddr[31]` and an AR grant credit; hold -53.2 ps at SS, -62.7 ps at FF; 4,973 overflow before the router's rounds | `runs/top_congestion.rst`, trial of the scripts of `d0cb2d5` |
-| Top global route, spine placed by plan at 40%, shared partition inputs fed from the spine | no overflow | 5,992 before the router's rounds after the tree, 0 after 22 rounds in 27 min (24.0% of the capacity used) | `runs/top_congestion.rst`, `make` at `413b0aa` |
+| Top after the tree, band 30 um east of the middle, 320 ps slew limit, SS or FF alone | none (routing follows) | setup -52.3 ps (TNS -6,813 ps) on slave 0's R input skid registers, `mst_awaddr[31]` and an AR grant credit; hold -53.2 ps at SS, -62.7 ps at FF; 4,973 overflow before the router's rounds | `runs/top_congestion.rst`, `make` at `d0cb2d5` and a trial of its scripts, the same figures |
+| Top global route, spine placed by plan at 40%, shared partition inputs fed from the spine | no overflow | 5,992 before the router's rounds after the tree, 0 after 22 rounds in 27 min (24.0% of the capacity used); with the band 30 um east and the slew limit, 4,973 before and 0 after 35 rounds in 37 min | `runs/top_congestion.rst`, `make` at `413b0aa` and at `d0cb2d5` |
+| Top global-route stage, routed parasitics, both corners loaded | none (detailed routing follows) | setup -1,684.9 ps (TNS -811,083 ps) on nets detoured around the congestion; hold -372.6 ps at FF, -250.2 ps at SS; routed clock registers 614.1 to 657.6 ps, partition pins 371 ps | `runs/top_congestion.rst`, `make` at `d0cb2d5` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
 | Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 19 min at 12 threads; 59,773 after the first) | `runs/top_first_pass.rst`, `de66bad` |
@@ -179,7 +180,7 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   ports' ready inputs into the slave queues' clock gates, which have 320 ps
   inside the block (`runs/alias_compare.rst`). With the shared partition
   inputs fed from the spine, the band at 40% and 30 um east of the middle,
-  and the slew limit, a trial of the scripts of `d0cb2d5` leaves -52.3 ps at
+  and the slew limit, `make` at `d0cb2d5` leaves -52.3 ps at
   SS after the tree, on slave 0's R input skid registers, the master ports'
   `mst_awaddr[31]` into the partitions and an AR grant credit. The flow
   starts the top's detailed routing only from a converged global route
