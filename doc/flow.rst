@@ -393,7 +393,9 @@ hold are repaired again on the global routes, and the changed nets are
 rerouted incrementally. At the top the design repair of that stage reads
 placement estimates, as the hold insertion does: on routed parasitics every
 move of it routed its nets again, and on the converged top it had printed
-no progress line after 50 minutes. ASAP7 states no antenna rules, so ``check_antennas``
+no progress line after 50 minutes. It therefore does not see the nets that
+the router took around the congestion, on which that stage's setup reads
+-1,684.9 ps (``runs/top_congestion.rst``). ASAP7 states no antenna rules, so ``check_antennas``
 only confirms that. Detailed routing runs up to 64 iterations and the stage
 fails on any marker left.
 

@@ -267,10 +267,11 @@ if {[info commands repair_timing_all] eq ""} {
 # The stage repairs inside an incremental global route, where every move of
 # the repair on routed parasitics routes its nets again. On the converged top
 # (runs/top_congestion.rst) that repair had printed no progress line after 50
-# minutes. Slew and capacitance were repaired on placement estimates in the
-# placement, scan and tree stages, and the route took no detours to speak of
-# (24% of the capacity used), so the stage repairs on the same estimates and
-# routes the changed nets once, when its incremental route ends.
+# minutes. The stage repairs on the placement estimates that the placement,
+# scan and tree stages repaired on, and routes the changed nets once, when its
+# incremental route ends. It therefore does not see nets that the router took
+# around the congestion: one of two pins 46 um apart carried 90.5 fF on its
+# routed parasitics, and the stage's setup read -1,684.9 ps on them.
 if {[info commands repair_design_all] eq ""} {
   rename repair_design repair_design_all
   proc repair_design {args} {

@@ -15,18 +15,21 @@
 # buffers the trunks again. A net of one column has no trunk, and its buffer
 # stands level with its driver.
 
-# Return the net's partition input pins, grouped by column: a dict of x to pins
-# The partitions' clock pins are left to the clock tree. The abstract marks
-# them as signal pins, so the timer tells them.
+# Return the net's partition input pins, grouped by column: a dict of x to
+# the timer's pins. The partitions' clock pins are left to the clock tree. The
+# abstract marks them as signal pins, so the timer tells them.
 proc partition_input_columns {net partition_master} {
   set columns [dict create]
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne $partition_master || ![$iterm isInputSignal]
-        || [sta::is_clock [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]} {
+    if {[[[$iterm getInst] getMaster] getName] ne $partition_master || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[sta::is_clock $pin]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    dict lappend columns $x $iterm
+    dict lappend columns $x $pin
   }
   return $columns
 }
@@ -101,7 +104,7 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
   }
 
   # Find the nets that reach several partition inputs, and their roots
-  set shared {}
+  set shared 0
   set roots [dict create]
   foreach net [$db_block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
@@ -114,12 +117,12 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
     if {$pins < 2} {
       continue
     }
-    lappend shared [$net getName]
+    incr shared
     set root $net
     while {[set driver [net_driver $root]] ne "NULL" && [repair_buffer $driver]} {
       set root [buffer_input_net $driver]
     }
-    dict lappend roots [$root getName] [$net getName]
+    dict set roots [$root getName] 1
   }
 
   # Take out the repair's buffers of the smaller trees, and feed their roots
@@ -182,8 +185,7 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
     # with the net's driver, which keeps the wire from the driver shortest.
     set y [expr {$low + ($high - $low) * ($index + 0.5) / $count}]
     incr index
-    set driver [net_driver $net]
-    if {[dict size $columns] == 1 && $driver ne "NULL"} {
+    if {[dict size $columns] == 1} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           lassign [$iterm getAvgXY] found driver_x driver_y
@@ -191,16 +193,13 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
         }
       }
     }
-    dict for {x column} $columns {
-      set pins [lmap iterm $column {
-        sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }]
+    dict for {x pins} $columns {
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name partition_feed_$inserted -net_name partition_feed_net_$inserted
       incr inserted
     }
   }
-  puts "Shared partition inputs: [llength $shared] nets from [dict size $roots] roots; [llength $fed_nets] nets fed by\
+  puts "Shared partition inputs: $shared nets from [dict size $roots] roots; [llength $fed_nets] nets fed by\
     $inserted column buffers, [llength $removed] repair buffers taken out"
 }
