@@ -917,11 +917,11 @@ cycle budgets (see Latency budget).
      - as placed, under 5%
    * - centre
      - centred 30 um east of the mid-line, as long as its cells need at the
-       target density (213 um, from x = 211 to 424 um)
+       target density (226 um, from x = 205 to 431 um)
      - request buffers and their heads, offered-entry compares and wait
        masks, trackers, arbiters and grants, issue registers, payload
-       multiplexers and crossbar output registers, W buffers, W order and
-       route queues, the configuration slave and table sequencer, and the
+       multiplexers and crossbar output registers, W buffers with their read
+       multiplexers and the slaves' W multiplexers, W order and route queues, the configuration slave and table sequencer, and the
        table port registers, which reach every partition
      - 40%
    * - east end
@@ -960,9 +960,23 @@ placement. A register joins its band by its place in the hierarchy, and a
 register outside the named units joins the units of the registers that it
 feeds within four gates. One that feeds only a partition is that master's
 return register. A gate joins the band of the nearest register that it
-feeds. Each band is a region of its own during global placement, filled to
-its own utilization, and the regions are dropped afterwards, so that later
-buffers and moves are free.
+feeds, except that the gates between a W buffer's registers and the next
+registers, its read multiplexers and the slaves' W multiplexers, stay with the
+buffer in the centre band. Joined to the slave port queues that they feed,
+they stood at the east end, and every beat of every W buffer crossed the
+centre band's east edge, about 2,000 wires more than the table above counts.
+That edge then held nearly all the overflow left after the tree, and the
+router's extra rounds took about 700 of its short nets 500 to 700 um around
+it (``runs/top_congestion.rst``). Each band is a region of its own during
+global placement, filled to its own utilization, and the regions are dropped
+afterwards, so that later buffers and moves are free.
+
+The partitions' reset and scan enable come from trees of thousands of loads.
+The scan stage moves their partition pins onto the tree's root net and gives
+them a branch of their own there, fed by column as the other shared inputs
+are. Left at the tree's leaves, the core reset reached partition 3 through 20
+stages that ran east, back west and east again, and missed by 140 ps after
+the tree.
 
 Main sizes
 ^^^^^^^^^^

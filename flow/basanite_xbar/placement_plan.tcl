@@ -161,9 +161,45 @@ foreach inst [$db_block getInsts] {
 }
 puts "Registers of the top's own control at the west end: [llength $west_registers]"
 
+# Keep each W buffer's read multiplexers in the centre band with the buffer
+# The gates between a W buffer's registers and the next registers read every
+# beat that the buffer holds, while one beat a slave leaves them. Joined to
+# the slave port queues that they feed, they stood at the east end, and every
+# beat of every buffer crossed the centre band's east edge (runs/top_congestion.rst).
+set buffer_gates {}
+set frontier {}
+foreach inst $registers {
+  if {[regexp {^u_request_network\.u_write_crossbar\.g_master\[\d+\]\.u_buffer\.} [string map {\\ {}} [$inst getName]]]} {
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        set gate [$pin getInst]
+        if {[$pin isOutputSignal] || [dict exists $unit_of $gate] || [is_register $gate]
+            || [[$gate getMaster] isBlock] || [$gate isFixed]} {
+          continue
+        }
+        dict set unit_of $gate centre
+        lappend buffer_gates $gate
+        lappend next $gate
+      }
+    }
+  }
+  set frontier $next
+}
+puts "Gates of the W buffers' read multiplexers in the centre band: [llength $buffer_gates]"
+
 # Give each gate the unit of the nearest register that it feeds
 # Each net is followed once, since the scan enable alone reaches every register.
-set frontier $registers
+set frontier [concat $registers $buffer_gates]
 set followed [dict create]
 while {[llength $frontier] > 0} {
   set next {}

@@ -84,6 +84,49 @@ proc buffer_tree {net} {
   return [list $buffers $loads]
 }
 
+# Collect the partition input pins in the tree that a root net drives
+proc tree_partition_pins {net partition_master} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repair_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[tree_partition_pins [$output getNet] $partition_master]
+        }
+      }
+    } elseif {[[$inst getMaster] getName] eq $partition_master && [$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Take out the buffers that a net's last loads left, back towards its root
+proc remove_loadless_buffers {net} {
+  set taken 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return $taken
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![repair_buffer $driver]} {
+      return $taken
+    }
+    set input [buffer_input_net $driver]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr taken
+    set net $input
+  }
+  return $taken
+}
+
 proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads edge_margin_um} {
   set db_block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -126,14 +169,12 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
   }
 
   # Take out the repair's buffers of the smaller trees, and feed their roots
-  # Wide nets such as the resets and the scan enable keep their fanout trees
-  # as they are: fed from the spine, the core reset reached three partitions
-  # 100 to 144 ps late after the tree, behind twelve stages of its fanout
-  # tree. A root is found again after the removal through its driver's
-  # output pin.
+  # Wide nets such as the resets and the scan enable keep their fanout trees.
+  # A root is found again after the removal through its driver's output pin.
   set removed {}
   set fed_pins {}
   set fed_nets {}
+  set wide_roots {}
   foreach name [dict keys $roots] {
     set root [$db_block findNet $name]
     set driver [net_driver $root]
@@ -167,10 +208,75 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
     lappend fed_nets [[[[$db_block findInst $inst_name] findITerm $mterm_name] getNet] getName]
   }
 
-  # Feed each column of each net from one buffer at the net's own height
-  set fed_nets [lsort -unique $fed_nets]
   set low [expr {$spine_bottom + round($edge_margin_um * $dbu)}]
   set high [expr {$spine_top - round($edge_margin_um * $dbu)}]
+
+  # Find the wide trees that reach several partition inputs
+  # Their repair splits them so that each net reaches one partition pin, so
+  # the roots are read back from every net with such a pin.
+  set wide_roots {}
+  set seen [dict create]
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict size [partition_input_columns $net $partition_master]] == 0} {
+      continue
+    }
+    set root $net
+    while {[set driver [net_driver $root]] ne "NULL" && [repair_buffer $driver]} {
+      set root [buffer_input_net $driver]
+    }
+    if {$driver eq "NULL" || [dict exists $seen [$root getName]]} {
+      continue
+    }
+    dict set seen [$root getName] 1
+    lassign [buffer_tree $root] buffers loads
+    if {$loads > $max_tree_loads} {
+      lappend wide_roots [$root getName]
+    }
+  }
+
+  # Give the partition pins of each wide tree a branch of their own at its root
+  # Left at the leaves of its fanout tree, the core reset reached partition 3
+  # through 20 stages that went from x = 207 um east to 367 um, back west to
+  # 215 um and east again to the partition at 435 um, and missed by 140 ps
+  # after the tree. The pins move onto the tree's root net, the buffers that
+  # fed them alone are taken out, and a buffer beside the root's driver
+  # drives them, fed by column as the other shared inputs are.
+  set branches 0
+  set pruned 0
+  foreach name $wide_roots {
+    set root [$db_block findNet $name]
+    set iterms [tree_partition_pins $root $partition_master]
+    if {[llength $iterms] < 2} {
+      continue
+    }
+    set pins {}
+    foreach iterm $iterms {
+      set net [$iterm getNet]
+      if {$net ne $root} {
+        $iterm disconnect
+        $iterm connect $root
+        incr pruned [remove_loadless_buffers $net]
+      }
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+      }
+    }
+    set y [expr {min($high, max($low, $y))}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name partition_branch_$branches -net_name partition_branch_net_$branches
+    # The pins' new net is read back from a pin, whatever name it was given
+    lappend fed_nets [[[lindex $iterms 0] getNet] getName]
+    incr branches
+  }
+  puts "Wide trees into partitions: [llength $wide_roots]; $branches given a branch at the root,\
+    $pruned of their buffers taken out"
+
+  # Feed each column of each net from one buffer at the net's own height
+  set fed_nets [lsort -unique $fed_nets]
   set count [llength $fed_nets]
   set inserted 0
   set index 0
