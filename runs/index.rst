@@ -1080,3 +1080,43 @@ detailed routing; the DRC column counts the router's markers.
      - 6,295 before rounds, 0 after
      - n/a
      - n/a
+   * - ``top_congestion``, W buffers' read and slave multiplexers in the centre band, by hand
+     - ``basanite_xbar``
+     - trial of ``c4d240c`` without the reset branch
+     - clock tree and a global route without rounds
+     - -140.5 after the tree (core reset into partition 3)
+     - -4,172.3
+     - -102.4 (SS), -220.6 (FF) after the tree
+     - 536 before rounds
+     - n/a
+     - n/a
+   * - ``top_congestion``, whole W buffers at the east end, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - clock tree and a global route without rounds
+     - -92.6 after the tree
+     - -6,804.2
+     - -133.1 (SS), -229.8 (FF) after the tree
+     - 7,708 before rounds
+     - n/a
+     - n/a
+   * - ``top_congestion``, east end at 40% against the east edge, by hand
+     - ``basanite_xbar``
+     - trial, not kept
+     - clock tree and a global route without rounds
+     - +0.1 after placement, -97.4 after the tree
+     - -2,388.1
+     - -79.8 (SS), -183.6 (FF) after the tree
+     - 40 before rounds
+     - n/a
+     - n/a
+   * - ``top_congestion``, ``make basanite_xbar-grt`` at ``c4d240c`` (W multiplexers in the centre, reset branch at the root)
+     - ``basanite_xbar``
+     - ``c4d240c``
+     - global-route stage, setup and hold on routed parasitics
+     - -47.2 after the tree; -86.7 after the global-route stage
+     - -3,777.2; -1,846.9
+     - -222.0 (FF), -86.3 (SS) after the global-route stage
+     - 95 before rounds, 0 after 3 rounds (52 s)
+     - n/a
+     - n/a

@@ -312,3 +312,115 @@ A route that converges in fewer rounds, with fewer detours, or a repair of
 the detoured nets on their routed parasitics, is the next step; the top
 was not routed in detail.
 
+
+The W buffers' multiplexers
+---------------------------
+
+The detoured nets of the global-route stage at ``d0cb2d5`` were read from
+its guides. Their guides add up to 2,570,683 um against 1,479,576 um of
+half-perimeter wire; 709 nets take more than 100 um beyond their
+half-perimeter, together 334,844 um, and nearly all of them lie between
+x = 400 and 450 um at y = 50 to 200 um. A net of three pins and 41 um
+between them took 756 um, in steps on M2 and M3 west and south through the
+centre band. Before the rounds, 3,963 of the tree stage's 4,973 overflow
+are horizontal, between x = 412 and 428 um, at the centre band's east edge
+(x = 424 um), within 40 um of either partition row.
+
+Of the 600 nets that appear most often in those gcells, 273 are driven by the
+W buffers' registers (``u_write_crossbar.g_master[*].u_buffer``) and 55 by
+the R arbiters. The placement plan had put each gate in the band of the
+nearest register that it feeds, so the W buffers' read multiplexers and the
+slaves' W multiplexers, which feed the slave port W queues, stood at the east
+end, while the buffers stood in the centre band: every beat of every buffer
+crossed the band's edge, about 2,000 wires beyond the 2,372 bits that the
+specification's Spine section counts there.
+
+Two placements were tried, each through the tree from the same floorplan,
+with the committed scripts otherwise (``make`` at ``0ca9490``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup WNS at SS (both corners)
+     - Setup TNS at SS
+     - Hold WNS at SS / FF
+     - Overflow before the rounds
+     - Worst paths
+   * - the buffers' read and slave multiplexers in the centre band with the
+       buffers (5,488 gates; band x = 205 to 431 um)
+     - -140.5 ps
+     - -4,172.3 ps
+     - -102.4 / -220.6 ps
+     - 536
+     - the core reset into partitions 3, 7 and 6 (-140.5, -119.8, -74.5 ps),
+       then a slave queue's clock gate enable (-47.2 ps)
+   * - the whole W buffers at the east end (band x = 222 to 413 um, east end
+       at 26%)
+     - -92.6 ps
+     - -6,804.2 ps
+     - -133.1 / -229.8 ps
+     - 7,708
+     - the slave queues' clock gate enables and credits
+
+The first is kept. Its reset misses came from the core reset's tree: the
+partitions' ``rst_n`` pins hung at the leaves of the fanout tree that
+synthesis and repair built for the top's thousands of reset loads, and the
+path to partition 3 ran through 20 stages from the register at x = 207 um
+east to 367 um, back west to 215 um and east again to the partition at
+435 um. The scan stage now moves the partition pins of such wide trees (the
+core reset and the scan enable) onto the tree's root net, takes out the
+buffers that fed them alone, and gives them a buffer of their own beside the
+root's driver, fed by column as the other shared inputs are
+(``flow/basanite_xbar/transport.tcl``). With both changes the tree stage
+reads:
+
+- overflow before the rounds: 95, all horizontal, in 63 gcells between
+  x = 200 and 400 um;
+- setup at SS with both corners loaded: -47.2 ps (TNS -3,777.2 ps), on a
+  slave queue's clock gate enable, then the alias masks of master 3
+  (-40.6 ps) and slave ports' R and B inputs (-38.0 ps); with SS alone,
+  -73.4 ps on the same enable and -64.1 ps on slave 0's R input;
+- hold: -102.4 ps at SS and -220.6 ps at FF with both corners loaded, and
+  -78.3 ps at SS and -61.5 ps at FF with each corner alone.
+
+``make`` at ``c4d240c`` gave the same figures through the tree.
+
+.. image:: pictures/basanite_xbar_congestion_w_multiplexers.png
+   :alt: Overflow of the tree stage with the W multiplexers in the centre band: a few gcells near the north row between x 250 and 400 um, none at the band's east edge
+
+The picture is ``make basanite_xbar-congestion`` at ``c4d240c``.
+
+A third placement, the east end's cells at 40% against the core's east edge
+(x = 504 to 575 um) rather than spread at 19% from the centre band, met
+setup after placement (+0.1 ps, against -57.5 ps) and left 40 overflow after
+the tree, but setup after the tree read -97.4 ps, on the table enables of
+partitions 7 and 3; it is not kept.
+
+The global-route stage at ``c4d240c``
+-------------------------------------
+
+``make basanite_xbar-grt`` at ``c4d240c`` (10 threads, 512 s for the stage):
+
+- The route converged after 3 of its 50 rounds; the routing itself took
+  52 s (35 rounds and 35 min 18 s at ``d0cb2d5``). It used 19.6% of the
+  capacity, and its wire came to 1,837,331 um (2,247,314 um at ``d0cb2d5``).
+- Read from the stage's guides, no net takes more than 89 um beyond its
+  half-perimeter; at ``d0cb2d5`` 709 nets took more than 100 um, together
+  334,844 um.
+- The clock balance on the routed clock nets put the registers at a mean of
+  611.8 ps, 590.9 to 641.7 ps from the 1st to the 99th percentile, and the
+  eight partition pins at about 357 ps, against the 300 ps limit.
+- Setup after the bulk rounds on routed parasitics: -61.7 ps (TNS
+  -3,724.2 ps), after 1,829 SLVT swaps; 2,377 hold cells went in, and 486
+  endpoints were held short by their setup slack.
+- The stage's report, both corners loaded, routed parasitics: setup
+  -86.7 ps (TNS -1,846.9 ps), on the alias masks of master 3, then slave 2's
+  AW ready into its queue (-43.4 ps); hold -222.0 ps at FF and -86.3 ps at SS.
+
+.. image:: pictures/basanite_xbar_w_multiplexers_grt.png
+   :alt: The top after the global-route stage at c4d240c: the centre band from x 205 to 431 um, the east band beyond it, no column of cells at the band's east edge
+
+The picture is ``flow/lib/picture.tcl`` on that stage's database, drawn by
+``flow/lib/draw_placement.py`` as ``make PICTURE_STAGE=5_1_grt
+basanite_xbar-picture`` draws it.

@@ -11,7 +11,7 @@ levels: the master partition `xbar_master` (one per core, with its two window
 SRAMs), hardened once and placed eight times, and the top `basanite_xbar`,
 which holds the crossbar spine, the slave ports and the configuration logic.
 
-![The top after its global-route stage in make at d0cb2d5 (runs/top_congestion.rst): eight partitions in two rows, the spine's logic between them in a centre band 30 um east of the middle and an east band, not yet routed in detail](runs/pictures/basanite_xbar_shifted_band_grt.png)
+![The top after its global-route stage in make at c4d240c (runs/top_congestion.rst): eight partitions in two rows, the spine's logic between them in a centre band 30 um east of the middle and an east band](runs/pictures/basanite_xbar_w_multiplexers_grt.png)
 
 **Status: the partition is signed off; the top is not.** The partition
 `xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `181f12e`,
@@ -64,9 +64,15 @@ and hold at SS from -104.1 to -53.2 ps in a trial of the committed scripts
 estimates, because on routed parasitics inside the incremental route it had
 printed no progress line after 50 minutes. With the band shifted the route
 converged after 35 rounds (`make` at `d0cb2d5`), but on its routed
-parasitics setup reads -1,684.9 ps, on nets that the router's rounds took far around the
-congestion (a two-pin net of 46 um carrying 90.5 fF), which the repair on
-placement estimates does not see. The top has not been routed in detail
+parasitics setup read -1,684.9 ps, on about 700 nets that the router's rounds took 500 to 700 um
+around the centre band's east edge. The plan had put the W buffers' read
+multiplexers at the east end with the slave queues that they feed, so every
+beat of every W buffer crossed that edge. With those multiplexers kept in the
+centre band, and the partitions' reset given a branch at its tree's root,
+the tree stage leaves 95 overflow and -47.2 ps of setup at SS, and the
+global-route stage converges after 3 rounds in 52 s, with no net detoured by
+more than 89 um and setup -86.7 ps on its routed parasitics (`make` at
+`c4d240c`). The top has not been routed in detail
 since the first GDS, so its layout and sign-off figures below are
 still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
 masks, and changed once after it, at `7ea9937` for the alias compare, which
@@ -96,8 +102,9 @@ partition in it; each other row names its run and commit.
 | Top setup and hold after the tree, spine placed by plan, compare on 14 line bits, SS or FF alone | none (routing follows) | setup -327.2 ps (TNS -39,951 ps), led by clock gate enables (`cfgclk_en`, then the slave ports' ready inputs at -174.3 ps); hold -74.6 ps at SS after 10,249 hold cells, 6,941 of them on scan links | `runs/alias_compare.rst`, RTL of `7ea9937` with the scan and tree stages of `9875464` |
 | Top global route with the spine placed by plan, overflow before the router's rounds | no overflow | 129,752 with 30 line bits in the alias compare, 97,237 with 14 (the compare's hot spot gone; the band ends and partition rows left) | `runs/alias_compare.rst`, `9875464` and the RTL of `7ea9937` |
 | Top after the tree, band 30 um east of the middle, 320 ps slew limit, SS or FF alone | none (routing follows) | setup -52.3 ps (TNS -6,813 ps) on slave 0's R input skid registers, `mst_awaddr[31]` and an AR grant credit; hold -53.2 ps at SS, -62.7 ps at FF; 4,973 overflow before the router's rounds | `runs/top_congestion.rst`, `make` at `d0cb2d5` and a trial of its scripts, the same figures |
-| Top global route, spine placed by plan at 40%, shared partition inputs fed from the spine | no overflow | 5,992 before the router's rounds after the tree, 0 after 22 rounds in 27 min (24.0% of the capacity used); with the band 30 um east and the slew limit, 4,973 before and 0 after 35 rounds in 37 min | `runs/top_congestion.rst`, `make` at `413b0aa` and at `d0cb2d5` |
-| Top global-route stage, routed parasitics, both corners loaded | none (detailed routing follows) | setup -1,684.9 ps (TNS -811,083 ps) on nets detoured around the congestion; hold -372.6 ps at FF, -250.2 ps at SS; routed clock registers 614.1 to 657.6 ps, partition pins 371 ps | `runs/top_congestion.rst`, `make` at `d0cb2d5` |
+| Top after the tree, W buffers' multiplexers in the centre band, partitions' reset branched at its root | none (routing follows) | setup -47.2 ps (TNS -3,777 ps) both corners loaded, -73.4 ps at SS alone, on a slave queue's clock gate enable, the alias masks of master 3 and the slave ports' R and B inputs; hold -78.3 ps at SS, -61.5 ps at FF, each alone; 95 overflow before the router's rounds | `runs/top_congestion.rst`, `make` at `c4d240c` and a trial of its scripts, the same figures |
+| Top global route, spine placed by plan at 40%, shared partition inputs fed from the spine | no overflow | 5,992 before the router's rounds after the tree, 0 after 22 rounds in 27 min (24.0% of the capacity used); with the band 30 um east and the slew limit, 4,973 before and 0 after 35 rounds in 37 min; with the W buffers' multiplexers in the centre band, 95 before and 0 after 3 rounds in 52 s | `runs/top_congestion.rst`, `make` at `413b0aa`, `d0cb2d5` and `c4d240c` |
+| Top global-route stage, routed parasitics, both corners loaded | none (detailed routing follows) | setup -86.7 ps (TNS -1,847 ps) on the alias masks of master 3 and slave 2's AW ready; hold -222.0 ps at FF (on `cfg_clk` paths, whose generated clock's latency mixes the corners when both are loaded), -86.3 ps at SS; routed clock registers 590.9 to 641.7 ps, partition pins 357 ps; at `d0cb2d5`, on nets detoured around the band's east edge, setup -1,684.9 ps (TNS -811,083 ps) | `runs/top_congestion.rst`, `make` at `c4d240c` and `d0cb2d5` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
 | Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 19 min at 12 threads; 59,773 after the first) | `runs/top_first_pass.rst`, `de66bad` |
@@ -186,15 +193,13 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   starts the top's detailed routing only from a converged global route
   with setup at SS after the tree within about -30 ps, so the top has not
   been routed in detail again (`runs/top_congestion.rst`)
-- the top's global-route stage: the route converges (0 overflow after 35
-  rounds with the band 30 um east), and its design repair, now on placement
-  estimates, ends in seconds, but on the routed parasitics setup is
-  -1,684.9 ps and hold -372.6 ps at FF (both corners loaded), on nets that
-  the router's rounds detoured around the congestion left at the centre
-  band's east end, where the W buffers stand at the spine's busiest cut
-  (`runs/top_congestion.rst`). The repair on routed parasitics, which would
-  see them, had printed no progress line after 50 minutes inside the
-  incremental route
+- the top's global-route stage at `c4d240c`: the route converges after 3
+  rounds with no detoured net, and on its routed parasitics setup is
+  -86.7 ps (the alias masks of master 3 and slave 2's AW ready) and hold
+  -222.0 ps at FF with both corners loaded, on `cfg_clk` paths
+  (`runs/top_congestion.rst`). The flow's rule, setup at SS after the tree
+  within about -30 ps before detailed routing, is not met: the tree stage
+  leaves -47.2 ps (both corners) and -73.4 ps at SS alone
 - alias compare on the window offset: windows of different bases in one
   alias group are still safe, but a master that reads through one and
   writes through the other at equal offsets falls to about a fifth of its
