@@ -635,10 +635,14 @@ column's pins, north and south, through one vertical wire. Each net's column
 buffers stand at a height of their own, spread over the spine between 12 um
 from either partition row, so that the trunks share the spine's horizontal
 tracks. A net that reaches one column only has no trunk, and its buffer
-stands level with the net's driver. A tree of more than 16 loads, such as a
-reset or the scan enable, is left as it is: fed so, the core reset reached
-three partitions 100 to 144 ps late after the tree, behind twelve stages of
-its fanout tree. The repair after stitching buffers the new trunks. On the placed top
+stands level with the net's driver. A tree of more than 16 loads, such as
+the core reset or the scan enable, keeps its fanout tree for its other loads,
+but its partition pins leave the tree's leaves: they move onto the tree's
+root net, the buffers that fed them alone are taken out, and a buffer beside
+the root's driver drives them, fed by column as above. At the leaves the core
+reset reached partition 3 through 20 stages that ran east, back west and
+east again, and missed by 140 ps after the tree; with the branch it is no
+longer among the misses. The repair after stitching buffers the new trunks. On the placed top
 this took the overflow before the router's rounds from 36,213 to 3,903
 (``runs/top_congestion.rst``).
 

@@ -1120,3 +1120,13 @@ detailed routing; the DRC column counts the router's markers.
      - 95 before rounds, 0 after 3 rounds (52 s)
      - n/a
      - n/a
+   * - ``top_congestion``, ``make basanite_xbar-route`` at ``c4d240c``
+     - ``basanite_xbar``
+     - ``c4d240c``
+     - detailed route, nine iterations in 2 h 8 min at 14 threads
+     - n/a (not timed after the route)
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 0 (54,915 after the first iteration)
+     - n/a

@@ -424,3 +424,21 @@ The global-route stage at ``c4d240c``
 The picture is ``flow/lib/picture.tcl`` on that stage's database, drawn by
 ``flow/lib/draw_placement.py`` as ``make PICTURE_STAGE=5_1_grt
 basanite_xbar-picture`` draws it.
+
+The detailed route at ``c4d240c``
+---------------------------------
+
+The detailed route was started from that global-route stage although the
+flow's rule, setup at SS after the tree within about -30 ps, was not met
+(-47.2 ps with both corners loaded, -73.4 ps at SS alone), to measure the
+router on the changed plan. ``make THREADS=14 basanite_xbar-route`` at
+``c4d240c``:
+
+- 0 markers after nine iterations, in 2 h 8 min 19 s (peak memory 36.5 GB);
+  the markers after iterations 0 to 5 were 54,915, 15,416, 12,761, 747, 131
+  and 36, then 6, 6 and 0;
+- 1,658,956 um of wire; M7 carries 2,512 um;
+- the stage's marker check read an empty marker report.
+
+The ECO, final and sign-off stages of this build had not finished when these
+records were written; their figures are not given here.

@@ -72,8 +72,10 @@ centre band, and the partitions' reset given a branch at its tree's root,
 the tree stage leaves 95 overflow and -47.2 ps of setup at SS, and the
 global-route stage converges after 3 rounds in 52 s, with no net detoured by
 more than 89 um and setup -86.7 ps on its routed parasitics (`make` at
-`c4d240c`). The top has not been routed in detail
-since the first GDS, so its layout and sign-off figures below are
+`c4d240c`). That build was then routed in detail with no marker left
+after nine iterations in 2 h 8 min, though its setup after the tree was
+still short of the flow's -30 ps rule; its ECO, final and sign-off stages
+have not been run to the end, so the layout and sign-off figures below are
 still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
 masks, and changed once after it, at `7ea9937` for the alias compare, which
 was reviewed as cases R15 to R18. Bench figures
@@ -107,7 +109,7 @@ partition in it; each other row names its run and commit.
 | Top global-route stage, routed parasitics, both corners loaded | none (detailed routing follows) | setup -86.7 ps (TNS -1,847 ps) on the alias masks of master 3 and slave 2's AW ready; hold -222.0 ps at FF (on `cfg_clk` paths, whose generated clock's latency mixes the corners when both are loaded), -86.3 ps at SS; routed clock registers 590.9 to 641.7 ps, partition pins 357 ps; at `d0cb2d5`, on nets detoured around the band's east edge, setup -1,684.9 ps (TNS -811,083 ps) | `runs/top_congestion.rst`, `make` at `c4d240c` and `d0cb2d5` |
 | Top global route, M2 to M7, with the clock balanced on routed wires and bulk repair | no overflow | 0, 20.2% of the capacity used; setup -301.0 ps (TNS -138,220 ps) with both corners loaded; on fresh routes of one corner each, setup -617.8 ps at SS and hold -151.8 ps at FF | `runs/top_route_clock.rst`, `97f0d17` |
 | Top registers on routed clock wires, SS, 1st to 99th percentile | none (the partition's 50 ps is its own) | 773.7 to 808.2 ps after the balance, 619.2 to 805.1 ps before | `runs/top_route_clock.rst`, `97f0d17` |
-| Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 19 min at 12 threads; 59,773 after the first) | `runs/top_first_pass.rst`, `de66bad` |
+| Top detailed route, M2 to M7 | no markers | 0 after nine iterations (2 h 8 min at 14 threads; 54,915 after the first), started though setup after the tree was -47.2 ps; at `d0b34ea`, 0 after nine iterations (2 h 19 min at 12 threads) | `runs/top_congestion.rst`, `make` at `c4d240c`; `runs/top_first_pass.rst`, `de66bad` |
 | Top setup WNS, SS, 5% OCV, extracted, func | 0 or better | -368.8 ps (TNS -305,984 ps), all in the grant cone; -93.5 ps at TT | `runs/top_first_pass.rst`, `d0b34ea` |
 | Top hold WNS, extracted, func | 0 or better | -116.0 ps at FF on 1,816 endpoints, -107.6 ps at SS | `runs/top_first_pass.rst`, `d0b34ea` |
 | Top clock insertion and skew, SS, final database, extracted | the partition pins' 300 ps plus the partition's insertion (558 ps); every register within 50 ps of the mean | 754.3 ps; 618.3 to 837.3 ps (over) | `checks/targets.tcl` on sign-off's SPEF in `make signoff`, `d0b34ea` |
