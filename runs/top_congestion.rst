@@ -440,5 +440,17 @@ router on the changed plan. ``make THREADS=14 basanite_xbar-route`` at
 - 1,658,956 um of wire; M7 carries 2,512 um;
 - the stage's marker check read an empty marker report.
 
-The ECO, final and sign-off stages of this build had not finished when these
-records were written; their figures are not given here.
+The ECO stage of that build, on its extracted parasitics, read setup
+-173.98 ps and hold -134.85 ps at FF, with 528 endpoints below the 10 ps hold
+margin (miss -3,202.2 ps). It stopped at its 64th swap, on an input port
+buffer that the flow keeps from repair (ODB-0368). With the port buffers'
+swaps allowed by a wrapper in the top's ECO script (``9d340f3``), the rerun
+of the stage chose 313 Vt swaps in three rounds, with hold at -124.72 ps at
+FF (miss -1,466.2 ps) and setup at -173.98 ps, but the step that applies the
+swaps to the routed database, ``flow/lib/eco_apply.tcl``, stopped on the
+same port buffer (ODB-0368). The wrapper was taken out again: the fix belongs
+in the shared ECO scripts, either leaving protected cells out of the choice
+or lifting the protection where the swap is applied, and those scripts are
+in the partition's ECO stage key, so it was not made while the partition's
+signed-off build stands. The top's ECO, final and sign-off stages were
+therefore not run to the end on this build.

@@ -74,8 +74,10 @@ global-route stage converges after 3 rounds in 52 s, with no net detoured by
 more than 89 um and setup -86.7 ps on its routed parasitics (`make` at
 `c4d240c`). That build was then routed in detail with no marker left
 after nine iterations in 2 h 8 min, though its setup after the tree was
-still short of the flow's -30 ps rule; its ECO, final and sign-off stages
-have not been run to the end, so the layout and sign-off figures below are
+still short of the flow's -30 ps rule. On its extracted parasitics setup
+reads -174.0 ps and hold -134.9 ps at FF. Its ECO stage stops on a port
+buffer that the flow keeps from repair (ODB-0368), so its final and sign-off
+stages have not been run, so the layout and sign-off figures below are
 still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
 masks, and changed once after it, at `7ea9937` for the alias compare, which
 was reviewed as cases R15 to R18. Bench figures
@@ -202,6 +204,10 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   (`runs/top_congestion.rst`). The flow's rule, setup at SS after the tree
   within about -30 ps before detailed routing, is not met: the tree stage
   leaves -47.2 ps (both corners) and -73.4 ps at SS alone
+- the top's routed ECO stops when its swap list reaches a port buffer, which
+  the flow keeps from repair (ODB-0368, on the routed top of `c4d240c`). The
+  fix belongs in the shared ECO scripts, which are in the partition's ECO
+  stage key (`runs/top_congestion.rst`)
 - alias compare on the window offset: windows of different bases in one
   alias group are still safe, but a master that reads through one and
   writes through the other at equal offsets falls to about a fifth of its
