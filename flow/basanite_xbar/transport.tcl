@@ -59,10 +59,12 @@ proc net_driver {net} {
   return NULL
 }
 
-# Collect the buffers of the tree that a root net drives, and the tree's loads
-proc buffer_tree {net} {
+# Collect the buffers of the tree that a root net drives, the tree's loads,
+# and the partition input pins among them
+proc buffer_tree {net {partition_master ""}} {
   set buffers {}
   set loads 0
+  set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -72,37 +74,39 @@ proc buffer_tree {net} {
       lappend buffers $inst
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lassign [buffer_tree [$output getNet]] more count
+          lassign [buffer_tree [$output getNet] $partition_master] more count more_pins
           lappend buffers {*}$more
           incr loads $count
+          lappend pins {*}$more_pins
         }
       }
     } else {
       incr loads
+      if {[[$inst getMaster] getName] eq $partition_master && [$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
     }
   }
-  return [list $buffers $loads]
+  return [list $buffers $loads $pins]
 }
 
-# Collect the partition input pins in the tree that a root net drives
-proc tree_partition_pins {net partition_master} {
-  set pins {}
+# Return the net that a net's repair buffers start from
+proc net_root {net} {
+  while {[set driver [net_driver $net]] ne "NULL" && [repair_buffer $driver]} {
+    set net [buffer_input_net $driver]
+  }
+  return $net
+}
+
+# Return the location of a net's driving pin, or {} for a port-driven net
+proc driver_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[repair_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[tree_partition_pins [$output getNet] $partition_master]
-        }
-      }
-    } elseif {[[$inst getMaster] getName] eq $partition_master && [$iterm isInputSignal]} {
-      lappend pins $iterm
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
     }
   }
-  return $pins
+  return {}
 }
 
 # Take out the buffers that a net's last loads left, back towards its root
@@ -161,11 +165,7 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
       continue
     }
     incr shared
-    set root $net
-    while {[set driver [net_driver $root]] ne "NULL" && [repair_buffer $driver]} {
-      set root [buffer_input_net $driver]
-    }
-    dict set roots [$root getName] 1
+    dict set roots [[net_root $net] getName] 1
   }
 
   # Take out the repair's buffers of the smaller trees, and feed their roots
@@ -174,7 +174,6 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
   set removed {}
   set fed_pins {}
   set fed_nets {}
-  set wide_roots {}
   foreach name [dict keys $roots] {
     set root [$db_block findNet $name]
     set driver [net_driver $root]
@@ -220,11 +219,8 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
     if {[$net getSigType] ne "SIGNAL" || [dict size [partition_input_columns $net $partition_master]] == 0} {
       continue
     }
-    set root $net
-    while {[set driver [net_driver $root]] ne "NULL" && [repair_buffer $driver]} {
-      set root [buffer_input_net $driver]
-    }
-    if {$driver eq "NULL" || [dict exists $seen [$root getName]]} {
+    set root [net_root $net]
+    if {[net_driver $root] eq "NULL" || [dict exists $seen [$root getName]]} {
       continue
     }
     dict set seen [$root getName] 1
@@ -245,7 +241,7 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
   set pruned 0
   foreach name $wide_roots {
     set root [$db_block findNet $name]
-    set iterms [tree_partition_pins $root $partition_master]
+    lassign [buffer_tree $root $partition_master] buffers loads iterms
     if {[llength $iterms] < 2} {
       continue
     }
@@ -259,11 +255,7 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
       }
       lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    foreach iterm [$root getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-      }
-    }
+    lassign [driver_location $root] x y
     set y [expr {min($high, max($low, $y))}]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -291,13 +283,9 @@ proc feed_shared_partition_inputs {partition_master buffer_cell max_tree_loads e
     # with the net's driver, which keeps the wire from the driver shortest.
     set y [expr {$low + ($high - $low) * ($index + 0.5) / $count}]
     incr index
-    if {[dict size $columns] == 1} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lassign [$iterm getAvgXY] found driver_x driver_y
-          set y [expr {min($high, max($low, $driver_y))}]
-        }
-      }
+    set driver [driver_location $net]
+    if {[dict size $columns] == 1 && [llength $driver] == 2} {
+      set y [expr {min($high, max($low, [lindex $driver 1]))}]
     }
     dict for {x pins} $columns {
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
