@@ -1130,3 +1130,23 @@ detailed routing; the DRC column counts the router's markers.
      - 0 (global route)
      - 0 (54,915 after the first iteration)
      - n/a
+   * - ``top_congestion``, ``make basanite_xbar-final`` at ``9d340f3`` (ECO stage of the ``c4d240c`` route)
+     - ``basanite_xbar``
+     - ``c4d240c`` route
+     - ECO stage stopped at its 64th swap, on an input port buffer kept from repair (ODB-0368)
+     - -174.0 (extracted, routed)
+     - n/a
+     - -134.9 (FF, extracted, routed), 528 endpoints below the 10 ps margin
+     - 0 (global route)
+     - 0
+     - n/a
+   * - ``top_congestion``, ECO with the port buffers' swaps allowed by a wrapper (``9d340f3``, taken out at ``bf18d9f``)
+     - ``basanite_xbar``
+     - ``9d340f3``
+     - 313 swaps chosen; the step applying them stopped on the same port buffer (ODB-0368)
+     - -174.0 (extracted, routed)
+     - n/a
+     - -124.7 (FF) after the chosen swaps
+     - 0 (global route)
+     - 0
+     - n/a

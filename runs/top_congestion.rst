@@ -440,6 +440,12 @@ router on the changed plan. ``make THREADS=14 basanite_xbar-route`` at
 - 1,658,956 um of wire; M7 carries 2,512 um;
 - the stage's marker check read an empty marker report.
 
+.. image:: pictures/basanite_xbar_w_multiplexers_route.png
+   :alt: The top's routed database at c4d240c: the cells of the centre band from x 205 to 431 um and of the east band, drawn without the wires
+
+The picture is ``flow/lib/picture.tcl`` on that build's routed database,
+drawn by ``flow/lib/draw_placement.py``; it draws cells, not wires.
+
 The ECO stage of that build, on its extracted parasitics, read setup
 -173.98 ps and hold -134.85 ps at FF, with 528 endpoints below the 10 ps hold
 margin (miss -3,202.2 ps). It stopped at its 64th swap, on an input port

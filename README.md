@@ -11,7 +11,7 @@ levels: the master partition `xbar_master` (one per core, with its two window
 SRAMs), hardened once and placed eight times, and the top `basanite_xbar`,
 which holds the crossbar spine, the slave ports and the configuration logic.
 
-![The top after its global-route stage in make at c4d240c (runs/top_congestion.rst): eight partitions in two rows, the spine's logic between them in a centre band 30 um east of the middle and an east band](runs/pictures/basanite_xbar_w_multiplexers_grt.png)
+![The top's routed database in make at c4d240c (runs/top_congestion.rst): eight partitions in two rows, the spine's cells between them in a centre band 30 um east of the middle and an east band; cells drawn without wires](runs/pictures/basanite_xbar_w_multiplexers_route.png)
 
 **Status: the partition is signed off; the top is not.** The partition
 `xbar_master` passes its whole sign-off run (SIGNOFF PASS, commit `181f12e`,
@@ -69,20 +69,24 @@ around the centre band's east edge. The plan had put the W buffers' read
 multiplexers at the east end with the slave queues that they feed, so every
 beat of every W buffer crossed that edge. With those multiplexers kept in the
 centre band, and the partitions' reset given a branch at its tree's root,
-the tree stage leaves 95 overflow and -47.2 ps of setup at SS, and the
+the tree stage leaves 95 overflow and -47.2 ps of setup at SS (both corners
+loaded; -73.4 ps with SS alone), and the
 global-route stage converges after 3 rounds in 52 s, with no net detoured by
 more than 89 um and setup -86.7 ps on its routed parasitics (`make` at
 `c4d240c`). That build was then routed in detail with no marker left
 after nine iterations in 2 h 8 min, though its setup after the tree was
 still short of the flow's -30 ps rule. On its extracted parasitics setup
 reads -174.0 ps and hold -134.9 ps at FF. Its ECO stage stops on a port
-buffer that the flow keeps from repair (ODB-0368), so its final and sign-off
+buffer that the flow keeps from repair (ODB-0368), and its final and sign-off
 stages have not been run, so the layout and sign-off figures below are
 still the first GDS's, from the RTL before both changes. The RTL was frozen at commit `4d7b72e`, which brought the wait
 masks, and changed once after it, at `7ea9937` for the alias compare, which
 was reviewed as cases R15 to R18. Bench figures
 come from the whole sign-off runs, which run the top's bench with the
-partition in it; each other row names its run and commit.
+partition in it; each other row names its run and commit. The newest
+figures are from `make` at `c4d240c`; the later commits change no stage's
+result (the scan stage's netlist and placement after the feed step's
+rewrite at `b3706e7` are byte for byte those of `c4d240c`).
 
 ## Targets and results
 
