@@ -572,9 +572,11 @@ Bank controller requirements
 ----------------------------
 
 - Return the responses of each ID in the order in which you accepted its
-  requests, for R bursts and for B. Different IDs may return in any order,
-  and their R beats may interleave. The alias tracker relies on this to free
-  the right entry.
+  requests, for R bursts and for B. The alias tracker relies on this to free
+  the right entry. Different IDs may return in any order, and their R beats
+  may interleave. Interleaved R beats lower the read rate of the four slave
+  ports below four beats a cycle under full load, because each master takes
+  one R beat a cycle and a slave's two-entry R buffer waits behind it.
 - Set ``rlast`` on the last beat of every burst, and return one B for every
   AW. The tracker frees its entry when the last R beat is accepted.
 - Return the 7-bit ID unchanged.

@@ -419,9 +419,12 @@ One master
        their AW has been accepted and checked.
      - ``random``
    * - AWs ahead of their W beats
-     - up to 37 (``QUEUE_DEPTH`` + 13) are accepted, and ``awready`` then
-       stays low until the last beat of the oldest of them has passed
-       through the partition, sent or dropped
+     - at the partition's own ports up to 37 (``QUEUE_DEPTH`` + 13) are
+       accepted, and ``awready`` then stays low until the last beat of the
+       oldest of them has passed through the partition, sent or dropped. At
+       the top, when every AW is forwarded, 36 are accepted (the queue's 24,
+       the request buffer's 4 and the W order queue's 8), and the full queue
+       then holds ``awready`` low.
      - ``errors``
    * - W beats of two writes to different slaves
      - they leave in the order of the AWs, so the second write's beats wait
@@ -543,9 +546,11 @@ One slave
        order while other masters' beats are ready.
      - ``workload``, ``random``
    * - a write's AW and its first W beats
-     - the first W beat can be offered in the cycle of the AW's VALID at the
-       earliest, and ahead of the AW's handshake while the slave holds
-       ``awready`` low or earlier AWs wait in its queue
+     - While earlier AWs wait in the slave's AW queue, the W beats of the
+       writes behind them can be offered ahead of their own AW's VALID.
+       Otherwise the first W beat comes in the cycle of its AW's VALID at
+       the earliest, and it can come ahead of the AW's handshake while the
+       slave holds ``awready`` low.
      - ``random``
    * - R or B beats of one slave for a master whose read data or B buffer is
        full
@@ -577,11 +582,12 @@ there, in its queue, on its way to the slave and in the alias tracker.
      - Outcome
      - Run
    * - request through a window whose entry is being written
-     - A request accepted before the table write's AW and W are both held
-       sees the old entry, one accepted after the write's B sees the new
-       entry, and one in between sees either, whole. A read and a write
-       accepted in the same cycle see the same entry, because both copies
-       change in one core cycle.
+     - A request handshaken at or before the edge at which the
+       configuration port holds both the AW and the W sees the old entry.
+       One handshaken at or after the edge at which ``cfg_bvalid`` rises
+       sees the new entry. One in between sees either, whole. A read and a
+       write accepted in the same cycle see the same entry, because both
+       copies change in one core cycle.
      - ``tables``
    * - request accepted before a table write and still waiting when it ends
      - keeps the old translation, checks and alias group. While a window's
@@ -594,9 +600,10 @@ there, in its queue, on its way to the slave and in the alias tracker.
        no other master is affected
      - none
    * - request while its master's enable bit is being written
-     - as for a window entry, with the enable bit in place of the entry. A
-       request that saw the bit at 0 completes with DECERR in the order of
-       its ID, and requests past the lookup finish normally.
+     - A request handshaken at or before the edge at which ``cfg_bvalid``
+       rises sees the old bit, and one handshaken after that edge sees the
+       new bit. A request that saw the bit at 0 completes with DECERR in the
+       order of its ID, and requests past the lookup finish normally.
      - ``tables``, ``cfg_reset``
    * - a write (AW and W held) and a read waiting in the same ``cfg_clk``
        cycle, whatever their addresses
@@ -608,9 +615,14 @@ there, in its queue, on its way to the slave and in the alias tracker.
      - ``tables``
    * - table access while the core domain is in reset, or cut by a core
        reset
-     - SLVERR, as in section Configuration port. ``CTRL`` and ``STATUS``
-       accesses are served as usual. After ``STATUS`` bit 0 reads 0, table
-       accesses are served again.
+     - SLVERR, as in section Configuration port. An access counts as such
+       when ``STATUS`` bit 0 is 1 in any cycle from its start to the edge at
+       which its response is offered. It starts at the edge at which the
+       configuration port holds the whole access, or at the later edge at
+       which the response of the access before it is handshaken. Within one
+       core cycle of either edge it may answer either way. ``CTRL`` and
+       ``STATUS`` accesses are served as usual. After ``STATUS`` bit 0 reads
+       0, table accesses are served again.
      - ``core_reset``
    * - configuration reset during an access
      - the access is dropped without a response, and so is a transfer
@@ -645,9 +657,12 @@ in the Basanite-XBAR integration notes, section Resets.
        served
      - ``core_reset``
    * - configuration reset in mid-traffic
-     - the enable bits clear, so new requests complete with DECERR, while
-       requests past the lookup finish normally. The tables keep their
-       contents.
+     - the enable bits clear. A request handshaken at a master port at or
+       before ``cfg_clk`` edge 2 of the reset (edges counted as in the
+       Basanite-XBAR integration notes, section Resets) sees the enable bit
+       as it was. One handshaken after that edge sees it at 0 and completes
+       with DECERR. Requests past the lookup finish normally, and the
+       tables keep their contents.
      - ``cfg_reset``
    * - configuration access in the first ``cfg_clk`` cycle after a
        configuration reset

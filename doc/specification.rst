@@ -261,13 +261,14 @@ the same cycle are taken with the read first.
   not in its own first cycle (the write mask). The read is eligible for its AR
   arbiter when that mask is empty. A bit clears when that write is granted.
 
-The masks that a head records in its first cycle already include that
-cycle's events. A matching read granted in that cycle enters the entry mask
-with the entry that it takes, an entry freed in that cycle is not recorded,
-and a write granted in that cycle is not recorded in a read's write mask. In
-its first cycle a head is eligible by the masks that it records in that
-cycle, so a head can be granted in its first cycle. Loading the masks as
-plain registers and applying that cycle's events only from the next cycle
+The masks that a head records in its first cycle already include the
+events of the clock edge that starts that cycle. A matching read whose grant
+is registered at that edge enters the entry mask with the entry that it
+takes, an entry freed at that edge is not recorded, and a write whose grant
+is registered at that edge is not recorded in a read's write mask. In its
+first cycle a head is eligible by the masks that it records in that cycle,
+so a head can be granted in its first cycle. Loading the masks as plain
+registers and applying the events of that edge only from the next cycle
 deadlocks or loses a read, as the grant model shows.
 
 The RTL forms these masks one cycle early. In the cycle before a head loads,
@@ -434,12 +435,15 @@ For each read ID and each write ID the unit keeps the count, the destination
 and the tracked flag of the outstanding transactions, and applies the ordering
 rules. It also generates the local error responses, in the order of their ID.
 
-An ID's count falls in the cycle after its last R beat or its B is handed to
-the master, so ``mst_rready`` and ``mst_bready`` go only into flip-flops. Local
+An ID's count is lower from the second cycle after its last R beat or its B
+is handshaken at the master port, so that ``mst_rready`` and ``mst_bready`` go
+only into flip-flops. A request that waits for that count is on
+``xb_ar_valid`` or ``xb_aw_valid`` in the third cycle after that handshake at
+the earliest. Local
 errors never take the bypass. They leave from the queue head, one at a time
 on each channel, and a local read is never tracked. Local R beats and slave R
-beats of other IDs alternate beat by beat, and so do local and slave B
-responses.
+beats of other IDs alternate beat by beat while both wait in the partition,
+and so do local and slave B responses.
 
 Top ``basanite_xbar``
 ---------------------
@@ -719,29 +723,34 @@ Both resets are synchronous and active low.
 Core reset (``rst_n``)
   Empties every queue, buffer, tracker and slice and drops every transaction
   in flight. Window tables keep their contents. It is asserted together with
-  the cores' and the bank controllers' resets. While it is asserted, and until
-  the partition's own reset register has been released, no master port
-  accepts a transfer (every ``ready`` is 0 and every ``valid`` the block
-  drives is 0), and no slave port accepts an R or B beat. The reset passes
-  the top's reset register, then the partition's, before the ready
-  flip-flops, so the master-port readys fall at the third clock edge after
-  ``rst_n`` is first sampled low, and the slave-port readys at the second.
-  They rise again after the same number of edges once ``rst_n`` is high. A
-  transfer handshaken in those cycles after ``rst_n`` falls is dropped with
-  the rest. ``rst_n`` must be held low for at least three rising edges of
-  ``clk``, because the master ports fall quiet only at the third edge. After
-  a shorter reset a master can still be offered an R or B beat from before
-  it, and after a single edge the top, which leaves reset first, also takes
-  the requests, W beats and credits that the partitions sent at their last
-  edge before their own reset.
+  the cores' and the bank controllers' resets. The reset passes the top's
+  reset register, then the partition's, before the ready flip-flops. From the
+  third ``clk`` edge that samples ``rst_n`` low to the third edge that samples
+  it high, every ``ready`` and every ``valid`` that the block drives at a
+  master port is 0, so no master port accepts a transfer. At the slave ports
+  the same holds from the second edge that samples ``rst_n`` low to the second
+  that samples it high, so no slave port accepts an R or B beat. A transfer
+  handshaken after ``rst_n`` falls, up to and including the edge at which its
+  port falls quiet, is dropped with the rest. ``rst_n`` must be held low for
+  at least three rising edges of ``clk``, because the master ports fall quiet
+  only at the third edge. After a shorter reset a master can still be offered
+  an R or B beat from before it, and after a single edge the top, which leaves
+  reset first, also takes the requests, W beats and credits that the
+  partitions sent at their last edge before their own reset.
 
 Configuration reset (``cfg_rst_n``)
   Returns the configuration registers to their reset values and drops a
   configuration access in flight. The window tables keep their contents. The
-  enable bits return to 0, so new requests complete with DECERR until
-  software enables the masters again. Requests already past the lookup finish
-  normally. While it is asserted, and until the configuration domain's own
-  reset register has been released, the configuration port accepts nothing.
+  reset passes one register at the top before the configuration slave.
+  Counting the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low as edge
+  1, every ``ready`` and every ``valid`` of the configuration port is 0 from
+  edge 2 to the second edge that samples ``cfg_rst_n`` high, so the port
+  accepts nothing. A transfer handshaken after ``cfg_rst_n`` falls, up to and
+  including edge 2, is dropped with the access in flight. The enable bits
+  return to 0 at edge 2. A request handshaken at a master port at or before
+  that edge sees its enable bit as it was, and one handshaken after it
+  completes with DECERR until software enables the masters again. Requests
+  already past the lookup finish normally.
 
 The configuration port answers a table access with SLVERR while the core
 domain is in reset, and a table access that a core reset interrupts completes
@@ -1446,9 +1455,10 @@ Runs
        one ID per slave. Each master visits the four slaves in turn, and the
        staggered start spreads the masters over them. Write data alternates
        between 0x5555555555555555 and 0xAAAAAAAAAAAAAAAA on every beat, and
-       the bank memory holds the same pattern. The slave latency is 8. Every
-       master keeps ``arvalid`` and ``awvalid`` high in every cycle, so every
-       table is read every cycle.
+       the bank memory holds the same pattern. The slave latency is 8, and
+       each bank returns every read burst whole, in the order of the ARs.
+       Every master keeps ``arvalid`` and ``awvalid`` high in every cycle, so
+       every table is read every cycle.
      - every master offers an AR and an AW in every cycle of the window, the
        two slave figures, and this run is also the power workload
    * - ``master_throughput`` (``+test=master_throughput``)
