@@ -284,3 +284,125 @@ proc balance_taps {taps corner {pad pad_branches}} {
   $pad $branches $corner
   puts "Delay buffers in the taps' trees: $delay_count"
 }
+
+# Build the upper levels of a clock gate's tree by hand and return their nets
+# The tree builder roots a gate's tree at its registers' centre and joins the
+# gate to that root by one wire. The configuration gate stands at the west
+# end and its registers reach from there to every partition, and one leaf of
+# its tree took 15 registers across 203 um, so its registers' clocks missed
+# the slew limit by up to 90 ps at SS. Here the gate's loads are grouped in
+# square bins, each bin gets a leaf buffer at its loads' centre, and the
+# nearest two nodes are joined by a buffer midway until one is left. The
+# tree builder then builds only below the leaf buffers.
+proc build_gate_tree {gate bin_um leaf_cell node_cell} {
+  global dbu
+  set net [output_net $gate]
+  set name [string map {. _} [$gate getName]]
+  set bins [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend bins [list [expr {int($x / ($bin_um * $dbu))}] [expr {int($y / ($bin_um * $dbu))}]] $iterm
+  }
+
+  # Place each bin's leaf buffer at the centre of its loads
+  set nodes {}
+  set index 0
+  foreach key [lsort [dict keys $bins]] {
+    set loads [dict get $bins $key]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $loads] / $dbu}]
+    set y [expr {$sum_y / [llength $loads] / $dbu}]
+    lappend nodes [trunk_buffer $net $loads $leaf_cell ${name}_leaf_$index $x $y]
+    incr index
+  }
+
+  # Join the nearest two nodes by a buffer midway until one is left
+  set tree_nets [list $net]
+  set index 0
+  while {[llength $nodes] > 1} {
+    set best {}
+    set best_distance 1e30
+    for {set first 0} {$first < [llength $nodes]} {incr first} {
+      lassign [[input_term [lindex $nodes $first]] getAvgXY] found x1 y1
+      for {set second [expr {$first + 1}]} {$second < [llength $nodes]} {incr second} {
+        lassign [[input_term [lindex $nodes $second]] getAvgXY] found x2 y2
+        set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+        if {$distance < $best_distance} {
+          set best [list $first $second [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+          set best_distance $distance
+        }
+      }
+    }
+    lassign $best first second x y
+    set pair [list [lindex $nodes $first] [lindex $nodes $second]]
+    set node [trunk_buffer $net [lmap inst $pair {input_term $inst}] $node_cell ${name}_node_$index $x $y]
+    lappend tree_nets [output_net $node]
+    set nodes [lreplace [lreplace $nodes $second $second] $first $first]
+    lappend nodes $node
+    incr index
+  }
+  puts [format "Gate %s: %d leaf buffers in bins of %.0f um, %d join buffers" [$gate getName] \
+    [llength [dict keys $bins]] $bin_um $index]
+  return $tree_nets
+}
+
+# Return every clock net below a gate, through buffers and further gates
+proc nets_below {gate} {
+  set nets {}
+  set pending [list [output_net $gate]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [cell_kind $inst] ne "sink" && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  return $nets
+}
+
+# Repeat the wire to each load that lies further than the limit from its net's driver
+# A gate's tree below the configuration gate still had wires of up to 190 um
+# after the tree builder, from sub-gates at the west end to their registers
+# in the centre band and between join buffers. A clock gate is weaker than
+# the repeaters, so its first repeater stands beside it.
+proc repeat_far_loads {net limit_um cell stem} {
+  global dbu repeat_count
+  set driver [$net getFirstOutput]
+  set last [expr {[cell_kind [$driver getInst]] eq "gate" ? 0 : 1}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set length [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+    if {$length > $limit_um} {
+      lappend far [list $iterm $x $y [expr {int(ceil($length / $limit_um))}]]
+    }
+  }
+  foreach entry $far {
+    lassign $entry head x y segments
+    for {set segment [expr {$segments - 1}]} {$segment >= $last} {incr segment -1} {
+      set share [expr {double($segment) / $segments}]
+      set buffer [trunk_buffer $net [list $head] $cell ${stem}_$repeat_count \
+        [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]]
+      set head [input_term $buffer]
+      incr repeat_count
+    }
+  }
+  return [llength $far]
+}
+set repeat_count 0

@@ -318,6 +318,11 @@ foreach cell $trunk_cells {
     lappend trunk_nets [output_net $cell]
   }
 }
+
+# Build the upper levels of each generated clock's tree and hold them out as well
+foreach gate $clock_gates {
+  lappend trunk_nets {*}[build_gate_tree $gate $gate_tree_bin_um $gate_leaf_cell $gate_node_cell]
+}
 foreach net $trunk_nets {
   $net setSpecial
 }
@@ -433,6 +438,14 @@ foreach gate $clock_gates {
   join_pin [sta::find_net [[output_net $first_repeater] getName]] [timer_pin $input]
 }
 
+# Repeat the long wires below the generated clocks' gates
+foreach gate $clock_gates {
+  set repeated 0
+  foreach net [nets_below $gate] {
+    incr repeated [repeat_far_loads $net $gate_repeat_um $gate_node_cell clock_repeater]
+  }
+  puts "Gate [$gate getName]: $repeated loads repeated, $repeat_count repeaters"
+}
 
 # Balance each tap's free registers and clock gates to the mean of its gated registers
 # Most registers sit behind a gate. A gate whose registers come later than that
