@@ -7,12 +7,17 @@ TARGETS_STAGE ?= 6_final
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
+HOLD_PENALTY_MODES ?= func shift
+HOLD_PENALTY_DIR ?= build/checks/hold_penalty
+HOLD_PENALTY_FAULT_DIR = $(HOLD_PENALTY_DIR)/fault
+HOLD_PENALTY_SESSIONS := $(foreach mode,$(HOLD_PENALTY_MODES),check-hold-penalty-alone-$(mode) check-hold-penalty-$(mode))
 LIBERTY_CORNERS ?= slow typical fast
 LIBERTY_CHECK_DIR ?= build/checks/liberty
 LIBERTY_FAULT_DIR = $(LIBERTY_CHECK_DIR)/fault
 
 .PHONY: signoff-checks signoff-checks-fault check-floorplan-final check-targets check-targets-fault check-targets-fault-top \
-	check-flat-timing $(FLAT_SESSIONS) check-flat-timing-fault check-ir-maps check-ir-maps-fault \
+	check-flat-timing $(FLAT_SESSIONS) check-flat-timing-fault check-hold-penalty $(HOLD_PENALTY_SESSIONS) \
+	check-hold-penalty-fault check-ir-maps check-ir-maps-fault \
 	check-liberty $(foreach block,$(BLOCKS),check-liberty-$(block)) check-liberty-fault
 
 # Every check on the final databases and sign-off runs of both levels
@@ -94,6 +99,43 @@ check-flat-timing-fault:
 	done
 	@grep -q 'FLAT TIMING FAIL func slow' build/checks/flat_fault/slow.log
 	@grep -q 'FLAT TIMING FAIL func fast' build/checks/flat_fault/fast.log
+
+# Hold of the partition's endpoints at FF, alone and then flat in the top, one pair of sessions a mode
+define hold_penalty_session
+check-hold-penalty-alone-$(1):
+	@mkdir -p $(HOLD_PENALTY_DIR)
+	STEP=alone MODE=$(1) PARTITION_OUT=$(SIGNOFF_OUT)/xbar_master REPORT_DIR=$(HOLD_PENALTY_DIR) \
+	  $(STA) -no_init -threads $(THREADS) -exit checks/hold_penalty.tcl > $(HOLD_PENALTY_DIR)/alone_$(1).log 2>&1 || true
+	@grep -E '^(hold penalty|HOLD PENALTY)' $(HOLD_PENALTY_DIR)/alone_$(1).log
+	@grep -q 'HOLD PENALTY PASS' $(HOLD_PENALTY_DIR)/alone_$(1).log
+
+check-hold-penalty-$(1): check-hold-penalty-alone-$(1)
+	STEP=flat MODE=$(1) TOP_OUT=$(SIGNOFF_OUT)/basanite_xbar PARTITION_OUT=$(SIGNOFF_OUT)/xbar_master \
+	  REPORT_DIR=$(HOLD_PENALTY_DIR) \
+	  $(STA) -no_init -threads $(THREADS) -exit checks/hold_penalty.tcl > $(HOLD_PENALTY_DIR)/flat_$(1).log 2>&1 || true
+	@grep -E '^(hold penalty|HOLD PENALTY)' $(HOLD_PENALTY_DIR)/flat_$(1).log
+	@grep -q 'HOLD PENALTY PASS' $(HOLD_PENALTY_DIR)/flat_$(1).log
+endef
+$(foreach mode,$(HOLD_PENALTY_MODES),$(eval $(call hold_penalty_session,$(mode))))
+
+check-hold-penalty: $(foreach mode,$(HOLD_PENALTY_MODES),check-hold-penalty-$(mode))
+	@echo "hold penalty: $(HOLD_PENALTY_MODES) at FF passed"
+
+# Name a partition without parasitics, break a line of the slacks alone and give a margin that is no number
+check-hold-penalty-fault:
+	@rm -rf $(HOLD_PENALTY_FAULT_DIR)
+	@mkdir -p $(HOLD_PENALTY_FAULT_DIR)
+	@printf 'pin,slack_ps\n_1_/D,12.500\n_2_/D,fast\n' > $(HOLD_PENALTY_FAULT_DIR)/alone_func.csv
+	STEP=alone MODE=func PARTITION_OUT=$(HOLD_PENALTY_FAULT_DIR)/xbar_master REPORT_DIR=$(HOLD_PENALTY_FAULT_DIR) \
+	  $(STA) -no_init -exit checks/hold_penalty.tcl > $(HOLD_PENALTY_FAULT_DIR)/missing.log 2>&1 || true
+	STEP=flat MODE=func HOLD_MARGIN_PS=four REPORT_DIR=$(HOLD_PENALTY_FAULT_DIR) \
+	  $(STA) -no_init -exit checks/hold_penalty.tcl > $(HOLD_PENALTY_FAULT_DIR)/broken.log 2>&1 || true
+	@for expected in 'missing:FF.spef is missing' 'broken:line 3 of .* cannot be parsed' \
+	    "broken:hold margin 'four' from HOLD_MARGIN_PS is not a number"; do \
+	  log=$(HOLD_PENALTY_FAULT_DIR)/$${expected%%:*}.log; \
+	  if grep -q "$${expected#*:}" $$log && grep -q 'HOLD PENALTY FAIL' $$log; then echo "fault found: $$expected"; \
+	  else echo "fault missed: $$expected, see $$log"; exit 1; fi; \
+	done
 
 # Each level's Liberty views against its flat layout, one session a corner
 # The top is timed with every partition copy flat, from the partition's own views.
