@@ -561,7 +561,10 @@ partition boundary are clocked together.
 the tree's ``ICGx2`` in SLVT, and places it beside the driver of its enable,
 at the west end near the ``cfgclk_en`` pin, so that the enable's wire is
 short. The gate's registers, the configuration slave's among them, stand from
-the west end to the centre band. The tree is balanced through the gate to the
+the west end to every partition, since each enable bit's register sits at its
+partition. After the tree is built, every clock wire below the gate that runs
+more than 60 um, the gate's own output among them, is repeated by ``BUFx12``
+buffers, with the first repeater beside a clock gate. The tree is balanced through the gate to the
 core registers, because the paths between the two domains are timed at
 shared edges. The tree stage pads the gate's clock input as it pads each
 column's tap, and balances the gate's own gated and free branches as it does

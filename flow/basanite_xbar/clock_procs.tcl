@@ -141,12 +141,45 @@ proc clock_registers {net {through_gates 1}} {
   return $found
 }
 
+# Return the delay cell for a clock input, the SLVT one at or below a generated clock's gate
+# The configuration gate is padded by about 180 ps at SS. In the LVT delay
+# cells that took only 80 ps at FF, where the core registers' own padding and
+# tree shrink less, and its registers came 37 ps before the core registers at
+# FF while they matched them at SS.
+proc padding_cell {input} {
+  global generated_gates trunk_delay_cell gate_delay_cell
+  set inst [$input getInst]
+  while {[info exists generated_gates]} {
+    if {$inst in $generated_gates} {
+      return $gate_delay_cell
+    }
+    switch [cell_kind $inst] {
+      gate {
+        set clock_input [$inst findITerm CLK]
+      }
+      buffer {
+        set clock_input [input_term $inst]
+      }
+      default {
+        break
+      }
+    }
+    set net [$clock_input getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return $trunk_delay_cell
+}
+
 # Insert delay cells ahead of a clock input, at its cell
 proc pad_input {input count} {
-  global trunk_delay_cell dbu delay_count delay_stem
+  global dbu delay_count delay_stem
+  set cell [padding_cell $input]
   lassign [[$input getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    trunk_buffer [$input getNet] [list $input] $trunk_delay_cell ${delay_stem}_$delay_count \
+    trunk_buffer [$input getNet] [list $input] $cell ${delay_stem}_$delay_count \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
     incr delay_count
   }
@@ -196,8 +229,10 @@ set delay_count 0
 # Most registers sit behind a gate. A gate whose registers come later than that
 # mean by more than the allowance is fed from further up its tap's tree, as far
 # as the measured arrivals there promise to bring it to the mean, and every
-# early branch is then padded.
-proc balance_taps {taps corner {pad pad_branches}} {
+# early branch is then padded. With the aim "latest" the target is the later
+# of that mean and the latest free branch, for a generated clock's gate,
+# whose one free branch also carries its gated ones.
+proc balance_taps {taps corner {pad pad_branches} {aim gated}} {
   global gate_skew_allowance_ps delay_count clock_parasitics
   estimate_parasitics $clock_parasitics
   set branches {}
@@ -245,11 +280,15 @@ proc balance_taps {taps corner {pad pad_branches}} {
     if {$count == 0} {
       continue
     }
-    set target [expr {$sum / $count}]
+    set gated_mean [expr {$sum / $count}]
     set free_arrivals [lmap branch $free {format %.1f [mean_arrival_ps [lindex $branch 1] $corner]}]
-    puts [format "Tap %s: %d gates, gated registers at %.1f ps, gates from %.1f to %.1f ps, free registers at %s ps" \
-      [$tap getName] [llength $gated] $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [join $free_arrivals]]
+    set target $gated_mean
+    if {$aim eq "latest"} {
+      set target [tcl::mathfunc::max $target {*}$free_arrivals]
+    }
+    puts [format "Tap %s: %d gates, gated registers at %.1f ps, gates from %.1f to %.1f ps, free registers at %s ps, aim %.1f ps" \
+      [$tap getName] [llength $gated] $gated_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [join $free_arrivals] $target]
     foreach branch $gated arrival $arrivals {
       set input [lindex $branch 0]
       if {$arrival > $target + $gate_skew_allowance_ps} {
@@ -285,76 +324,6 @@ proc balance_taps {taps corner {pad pad_branches}} {
   puts "Delay buffers in the taps' trees: $delay_count"
 }
 
-# Build the upper levels of a clock gate's tree by hand and return their nets
-# The tree builder roots a gate's tree at its registers' centre and joins the
-# gate to that root by one wire. The configuration gate stands at the west
-# end and its registers reach from there to every partition, and one leaf of
-# its tree took 15 registers across 203 um, so its registers' clocks missed
-# the slew limit by up to 90 ps at SS. Here the gate's loads are grouped in
-# square bins, each bin gets a leaf buffer at its loads' centre, and the
-# nearest two nodes are joined by a buffer midway until one is left. The
-# tree builder then builds only below the leaf buffers.
-proc build_gate_tree {gate bin_um leaf_cell node_cell} {
-  global dbu
-  set net [output_net $gate]
-  set name [string map {. _} [$gate getName]]
-  set bins [dict create]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    dict lappend bins [list [expr {int($x / ($bin_um * $dbu))}] [expr {int($y / ($bin_um * $dbu))}]] $iterm
-  }
-
-  # Place each bin's leaf buffer at the centre of its loads
-  set nodes {}
-  set index 0
-  foreach key [lsort [dict keys $bins]] {
-    set loads [dict get $bins $key]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $loads] / $dbu}]
-    set y [expr {$sum_y / [llength $loads] / $dbu}]
-    lappend nodes [trunk_buffer $net $loads $leaf_cell ${name}_leaf_$index $x $y]
-    incr index
-  }
-
-  # Join the nearest two nodes by a buffer midway until one is left
-  set tree_nets [list $net]
-  set index 0
-  while {[llength $nodes] > 1} {
-    set best {}
-    set best_distance 1e30
-    for {set first 0} {$first < [llength $nodes]} {incr first} {
-      lassign [[input_term [lindex $nodes $first]] getAvgXY] found x1 y1
-      for {set second [expr {$first + 1}]} {$second < [llength $nodes]} {incr second} {
-        lassign [[input_term [lindex $nodes $second]] getAvgXY] found x2 y2
-        set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-        if {$distance < $best_distance} {
-          set best [list $first $second [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
-          set best_distance $distance
-        }
-      }
-    }
-    lassign $best first second x y
-    set pair [list [lindex $nodes $first] [lindex $nodes $second]]
-    set node [trunk_buffer $net [lmap inst $pair {input_term $inst}] $node_cell ${name}_node_$index $x $y]
-    lappend tree_nets [output_net $node]
-    set nodes [lreplace [lreplace $nodes $second $second] $first $first]
-    lappend nodes $node
-    incr index
-  }
-  puts [format "Gate %s: %d leaf buffers in bins of %.0f um, %d join buffers" [$gate getName] \
-    [llength [dict keys $bins]] $bin_um $index]
-  return $tree_nets
-}
-
 # Return every clock net below a gate, through buffers and further gates
 proc nets_below {gate} {
   set nets {}
@@ -373,10 +342,12 @@ proc nets_below {gate} {
 }
 
 # Repeat the wire to each load that lies further than the limit from its net's driver
-# A gate's tree below the configuration gate still had wires of up to 190 um
-# after the tree builder, from sub-gates at the west end to their registers
-# in the centre band and between join buffers. A clock gate is weaker than
-# the repeaters, so its first repeater stands beside it.
+# The configuration gate stands at the west end beside its enable's port, and
+# its registers reach from there to every partition. The tree builder joined
+# the gate to its tree's root 219 um away by one wire, made a leaf of 15
+# registers 203 um wide, and rooted its sub-gates' trees 190 um from them, so
+# the registers' clocks missed the slew limit by up to 90 ps at SS. A clock
+# gate is weaker than the repeaters, so its first repeater stands beside it.
 proc repeat_far_loads {net limit_um cell stem} {
   global dbu repeat_count
   set driver [$net getFirstOutput]

@@ -23,14 +23,11 @@ set partition_driver_cell BUFx16f_ASAP7_75t_SL
 set trunk_segment_um 100
 set tap_cell BUFx16f_ASAP7_75t_SL
 set trunk_delay_cell BUFx2_ASAP7_75t_L
+set gate_delay_cell BUFx2_ASAP7_75t_SL
 set trunk_balance_tolerance_ps 5
 
-# Upper levels of a generated clock's tree
-# Its gate stands beside its enable's port at the west end, and its registers
-# spread from there to the centre band.
-set gate_tree_bin_um 50
-set gate_leaf_cell BUFx8_ASAP7_75t_SL
-set gate_node_cell BUFx12_ASAP7_75t_SL
+# Repeaters below a generated clock's gate
+set gate_repeater_cell BUFx12_ASAP7_75t_SL
 set gate_repeat_um 60
 
 # Latest a clock gate's registers may come after the gated registers' mean in their column

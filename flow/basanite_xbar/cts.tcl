@@ -318,11 +318,6 @@ foreach cell $trunk_cells {
     lappend trunk_nets [output_net $cell]
   }
 }
-
-# Build the upper levels of each generated clock's tree and hold them out as well
-foreach gate $clock_gates {
-  lappend trunk_nets {*}[build_gate_tree $gate $gate_tree_bin_um $gate_leaf_cell $gate_node_cell]
-}
 foreach net $trunk_nets {
   $net setSpecial
 }
@@ -438,11 +433,14 @@ foreach gate $clock_gates {
   join_pin [sta::find_net [[output_net $first_repeater] getName]] [timer_pin $input]
 }
 
+# Pad at and below the generated clocks' gates with SLVT delay cells
+set generated_gates $clock_gates
+
 # Repeat the long wires below the generated clocks' gates
 foreach gate $clock_gates {
   set repeated 0
   foreach net [nets_below $gate] {
-    incr repeated [repeat_far_loads $net $gate_repeat_um $gate_node_cell clock_repeater]
+    incr repeated [repeat_far_loads $net $gate_repeat_um $gate_repeater_cell clock_repeater]
   }
   puts "Gate [$gate getName]: $repeated loads repeated, $repeat_count repeaters"
 }
@@ -453,7 +451,8 @@ foreach gate $clock_gates {
 # as the measured arrivals there promise to bring it to the mean, and every
 # early branch is then padded.
 set corner [lindex $corners 0]
-balance_taps [concat $taps $clock_gates] $corner
+balance_taps $taps $corner
+balance_taps $clock_gates $corner pad_branches latest
 
 # Clock each partition through a driver of its own beside its clock pin
 # The driver hangs on the tap's input, so the partition sees the trunk alone,
