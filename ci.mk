@@ -36,6 +36,7 @@ ci-partition: build/xbar_master/3_place.odb
 	$(MAKE) --no-print-directory check-reset-fault FAULT_NETLIST=build/checks/xbar_master_place.v
 	$(MAKE) --no-print-directory check-targets-fault
 	$(MAKE) --no-print-directory check-ir-maps-fault
+	$(MAKE) --no-print-directory check-hold-penalty-fault
 
 # Top's synthesized netlist against its constraints
 ci-top: build/basanite_xbar/1_synth.v $(basanite_xbar_VIEWS)

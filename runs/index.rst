@@ -1260,3 +1260,43 @@ detailed routing; the DRC column counts the router's markers.
      - 0 (global route)
      - 29,753 (stopped)
      - n/a
+   * - ``top_cfg_clock``, ``make THREADS=10 xbar_master-abstract`` from an empty build folder, then ``make signoff-run-xbar_master`` with ``--record`` at ``0206e87``
+     - ``xbar_master``
+     - ``0206e87``
+     - sign-off, SIGNOFF PASS (28 checks); ``runs/signoff.csv`` unchanged
+     - +3.8
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 4,547.4
+   * - ``top_cfg_clock``, tree stage at ``0206e87`` (hand-built upper levels of the configuration tree)
+     - ``basanite_xbar``
+     - ``0206e87``
+     - tree stage; ``cfgclk_en`` missed the clock-gating check by 87.6 ps
+     - -87.6
+     - -3,761.6
+     - -66.1 (FF)
+     - not routed
+     - n/a
+     - 14,921.5
+   * - ``top_cfg_clock``, tree stage at ``2fc357a`` (repeated configuration tree)
+     - ``basanite_xbar``
+     - ``2fc357a``
+     - tree stage; configuration registers 587.2 ps against the mean 581.1 ps at SS, 367.5 against 393.9 ps at FF
+     - -57.3
+     - -3,673.5
+     - -145.8 (FF)
+     - not routed
+     - n/a
+     - 14,914.3
+   * - ``top_cfg_clock``, ``make THREADS=14 basanite_xbar-grt`` at ``2fc357a``
+     - ``basanite_xbar``
+     - ``2fc357a``
+     - global route, 0 overflow; 1 slew miss (a data pin); worst ``cfg_clk`` tree slew 85.1 ps
+     - -50.0
+     - -1,041.4
+     - -175.6 (FF, corners mixed)
+     - 0
+     - n/a
+     - 15,533.6

@@ -40,7 +40,7 @@ The RTL was frozen at commit `4d7b72e`, which brought the wait masks, and
 changed once after it, at `7ea9937` for the alias compare, which was reviewed
 as cases R15 to R18. Bench figures come from the whole sign-off runs, which
 run the top's bench with the partition in it. Each other row names its run
-and commit. The newest figures are from `make` at `c9852f7` (tree, global and detailed route) and `99935bd` (ECO, final stage and sign-off); the commits between them change records only.
+and commit. The newest routed figures are from `make` at `c9852f7` (tree, global and detailed route) and `99935bd` (ECO, final stage and sign-off). The partition was rebuilt from an empty build folder and signed off again at `0206e87` with the same figures, and the top's tree and global route were last run at `2fc357a` (`runs/top_cfg_clock.rst`), with no detailed route after them.
 
 ## Targets and results
 
@@ -176,16 +176,21 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   mid-traffic, the edge of the first configuration access after a
   configuration reset, the round-robin orders of grants and returns, and the
   limit of eight writes with W beats outstanding at one slave
-- the configuration clock's tree: its gate stands at the west end beside
-  its enable's driver and fed the root buffer of its registers' tree 219 um
-  away over one wire, and one leaf held 15 registers from x = 3 to 206 um.
-  At global route at `2ae562d` ten of its clock pins were over the 320 ps
-  slew limit, 382.6 to 411.6 ps at SS, and the stage's repair leaves clock
-  nets alone (`runs/top_lockups.rst`). Splitting the wide nets below the
-  gate and repeating its long wires took the worst of its register clock
-  pins from 329.3 to 104.6 ps at the tree stage's estimate in a probe, which
-  is still over what the 60 ps clock slew limit at TT allows, so that change
-  is not in the flow
+- the configuration clock's tree: the tree stage now repeats every clock
+  wire below its gate longer than 60 um, and at global route at `2fc357a`
+  none of its pins is over the 320 ps slew limit (ten at `2ae562d`, up to
+  411.6 ps). Its worst leaf reads 85.1 ps at SS on the global-route wires,
+  and the 60 ps clock slew limit at TT has not been read on a routed
+  layout. Its registers match the core registers at SS (587.2 against
+  581.1 ps at the tree stage) and come 26 ps early at FF, and hold into it
+  from `clk` misses by up to 175.6 ps at FF at global route (corners mixed),
+  since the bulk hold rounds leave `cfg_clk` paths out
+  (`runs/top_cfg_clock.rst`)
+- the partition's hold margin inside the top: the flow keeps 4 ps for the
+  flat-timing penalty, and `make check-hold-penalty` (the partition timed
+  alone and flat in the top at FF, both modes) needs a routed top with its
+  sign-off parasitics, which this release does not have. Timed alone from
+  its sign-off run at `0206e87`, the partition's worst hold is +4.0 ps
 - the partition's detailed routing time, 5,545 s at 10 threads in the latest
   run, and the top's, 2 h 46 min at 14 threads
 
@@ -237,6 +242,7 @@ the machine. `make model` also needs Debian's `rumur`.
 | `make signoff` | both levels to GDS, their whole sign-off runs side by side and the project's own checks; it fails until both levels pass. `SIGNOFF_OUT` moves the runs' folder, `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`. The top's run took about 1 h 40 min at 6 threads at `99935bd`, 5,735 s of it DRC |
 | `make check-scan BLOCK=...`, `make check-reset BLOCK=...` | the scan shift and four-state reset simulations of a level's final netlist |
 | `make check-targets`, `make check-flat-timing`, `make check-ir-maps` | the targets that sign-off does not measure, flat timing and the IR maps, on both levels' final databases and sign-off runs |
+| `make check-hold-penalty` | the partition's hold at FF timed alone and flat in the top, per endpoint, in `func` and `shift`; fails on a flat miss or a penalty over the partition's hold margin (`make check-hold-penalty-fault` shows it failing on bad inputs) |
 | `make check-liberty`, `make check-liberty-fault` | each level's Liberty views against the flat timing of its final netlist and SPEF at three corners, within 10 ps; and the same check failing on an arc shifted by 40 ps, an unreadable line and a missing view |
 | `make BLOCK-picture` | a small PNG of a level in `build/pictures/` (`PICTURE_STAGE=6_final` for the finished layout) |
 | `make model` | the Murphi models (outside CI, about six minutes) |
