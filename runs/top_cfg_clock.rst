@@ -150,6 +150,13 @@ if the TT slew is more than about 70% of the SS slew, which has not been
 read. The hold misses into the configuration domain remain for a one-corner
 hold stage or the routed ECO.
 
+.. image:: pictures/basanite_xbar_cfg_clock_grt.png
+
+The global-route database of ``2fc357a`` (``make PICTURE_STAGE=5_1_grt
+PICTURE_NAME=basanite_xbar_cfg_clock_grt basanite_xbar-picture``): the
+partitions in two rows, the spine's cells in its centre and east bands,
+cells drawn without wires.
+
 Not done
 --------
 
