@@ -1399,8 +1399,8 @@ progress and ends with ``BENCH PASS`` only if every check passed.
 
 Unless a run says otherwise, the testbench's bank model accepts every AR, AW
 and W beat in the cycle it is offered. It returns R beats one per cycle per
-slave, the first 16 cycles after the AR handshake (the slave latency), and
-returns B 16 cycles after the last W beat. It returns each ID in order. The
+slave, the first 4 cycles after the AR handshake (the slave latency), and
+returns B 4 cycles after the last W beat. It returns each ID in order. The
 master drivers hold ``rready`` and ``bready`` high.
 
 Figures
