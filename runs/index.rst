@@ -1280,6 +1280,26 @@ detailed routing; the DRC column counts the router's markers.
      - not routed
      - n/a
      - 14,921.5
+   * - ``top_cfg_clock``, tree stage of a working-tree change on ``b5e29c0`` (near and far leaves joined apart, the tree builder's delay buffers below the gate removed; not committed)
+     - ``basanite_xbar``
+     - ``b5e29c0`` and a change
+     - tree stage; far configuration registers 313 ps after the near ones before padding
+     - -57.3
+     - -3,674.0
+     - -110.4 (FF)
+     - not routed
+     - n/a
+     - n/a
+   * - ``top_cfg_clock``, tree stage of the same change with the sub-gates moved to their registers and every leaf padded to the latest (not committed)
+     - ``basanite_xbar``
+     - ``b5e29c0`` and a change
+     - tree stage; the gate's branch at 595.6 ps raised every register's target, ``cfgclk_en`` missed by 124.5 ps
+     - -124.5
+     - -3,761.0
+     - -34.9 (FF)
+     - not routed
+     - n/a
+     - 14,901.5
    * - ``top_cfg_clock``, tree stage at ``2fc357a`` (repeated configuration tree)
      - ``basanite_xbar``
      - ``2fc357a``
