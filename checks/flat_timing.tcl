@@ -1,6 +1,7 @@
 # Flat timing across the levels
 
 source flow/lib/procs.tcl
+source checks/flat_procs.tcl
 set top basanite_xbar
 set partition xbar_master
 set copies {u_master0 u_master1 u_master2 u_master3 u_master4 u_master5 u_master6 u_master7}
@@ -97,33 +98,13 @@ foreach copy $copies {
     fail "$copy is not a linked copy of $partition"
   }
 }
-set unlinked {}
-set leaves 0
-foreach instance [sta::network_leaf_instances] {
-  incr leaves
-  if {[$instance liberty_cell] eq "NULL"} {
-    lappend unlinked "[get_full_name $instance] ([get_name [$instance cell]])"
-  }
-}
+lassign [unlinked_instances] leaves unlinked
 if {[llength $unlinked]} {
   fail "[llength $unlinked] instances have no Liberty cell: [lrange $unlinked 0 4]"
 }
 puts "flat $label: $leaves leaf instances, [llength $unlinked] of them without a Liberty cell"
 
 # Read the top's parasitics, then each copy's under its instance
-# Sign-off writes the divider as | where the flat names hold a slash, so the timer's divider follows each file.
-proc read_parasitics {file args} {
-  set channel [open $file r]
-  set divider /
-  while {[gets $channel line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
-  close $channel
-  sta::set_path_divider $divider
-  set failed [catch {read_spef {*}$args $file} message]
-  sta::set_path_divider /
-  if {$failed} {
-    fail "read_spef $args $file: $message"
-  }
-}
 read_parasitics [dict get $inputs top_spef]
 foreach copy $copies {
   read_parasitics [dict get $inputs partition_spef] -path $copy
@@ -133,39 +114,9 @@ set channel [open $report_dir/annotation_${mode}_$corner.rpt w]
 puts $channel $annotation
 close $channel
 
-# Count the unannotated drivers that have a load; one with none times nothing
-proc has_load {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    return 1
-  }
-  set loads 0
-  set iterator [$pin connected_pin_iterator]
-  while {[$iterator has_next]} {
-    if {[[$iterator next] is_load]} {
-      incr loads
-    }
-  }
-  $iterator finish
-  return [expr {$loads > 0}]
-}
-set counted 0
-set unloaded 0
-set unannotated {}
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
-    incr counted
-  } elseif {[regexp {^ (\S+)$} $line -> name]} {
-    if {[has_load $name]} {
-      lappend unannotated $name
-    } else {
-      incr unloaded
-    }
-  }
-}
-if {$counted != 2} {
-  fail "report_parasitic_annotation gave no counts"
-} elseif {[llength $unannotated] > $unannotated_limit} {
+# Count the unannotated drivers that have a load
+lassign [unannotated_drivers $annotation] unannotated unloaded
+if {[llength $unannotated] > $unannotated_limit} {
   fail "[llength $unannotated] loaded nets have no parasitics, more than $unannotated_limit:\
     [lrange $unannotated 0 4] (see $report_dir/annotation_${mode}_$corner.rpt)"
 }

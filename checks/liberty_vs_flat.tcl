@@ -1,6 +1,7 @@
 # Liberty views against flat timing
 
 source flow/lib/procs.tcl
+source checks/flat_procs.tcl
 set level [env_or LEVEL xbar_master]
 set corner [env_or CORNER slow]
 set views_dir [env_or VIEWS_DIR build/views]
@@ -310,14 +311,7 @@ if {[catch {link_design $top} message]} {
   fail "link: $message"
   finish
 }
-set unlinked {}
-set leaves 0
-foreach instance [sta::network_leaf_instances] {
-  incr leaves
-  if {[$instance liberty_cell] eq "NULL"} {
-    lappend unlinked "[get_full_name $instance] ([get_name [$instance cell]])"
-  }
-}
+lassign [unlinked_instances] leaves unlinked
 if {[llength $unlinked]} {
   fail "[llength $unlinked] instances have no Liberty cell: [lrange $unlinked 0 4]"
   finish
