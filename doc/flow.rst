@@ -700,12 +700,15 @@ one net of about 360 um, and on the extracted layout the partition pins came
 the branches are measured, because with both corners loaded OpenSTA reads its
 latency about 150 ps early at the slow corner. With it set aside, ``clk``
 reaches the configuration registers through their gate, and the gate's own
-gated and free branches are balanced as a tap's are. Before that, every clock
+gated branches are padded to the later of their mean and its free
+registers, because one repeater beside the gate carries both. Before that, every clock
 wire below the gate longer than 60 um is repeated (``repeat_far_loads``). The
 gate stands at the west end beside its enable's port, and the tree builder
 joined it to its tree's root 219 um away by one wire and made a leaf of 15
 registers 203 um wide, which missed the slew limit at global route by up to
-92 ps.
+92 ps. Delay cells at and below the gate are ``BUFx2`` in SLVT. With the LVT
+cells of the core tree, the configuration registers met the core registers at
+SS and came 37 ps early at FF (``runs/top_cfg_clock.rst``).
 
 OpenROAD's setup and hold repair are replaced at the top by bulk rounds
 (``flow/basanite_xbar/closing.tcl``). With the clocks propagated, OpenSTA keeps

@@ -567,8 +567,9 @@ more than 60 um, the gate's own output among them, is repeated by ``BUFx12``
 buffers, with the first repeater beside a clock gate. The tree is balanced through the gate to the
 core registers, because the paths between the two domains are timed at
 shared edges. The tree stage pads the gate's clock input as it pads each
-column's tap, and balances the gate's own gated and free branches as it does
-a tap's. The global-route stage pads the gate by as much as its balance moves
+column's tap, and pads the gate's own gated branches to the later of their
+mean and its free registers, which all hang below the repeater beside the
+gate. The global-route stage pads the gate by as much as its balance moves
 the core registers.
 
 As built, the trees measure as below. The partition's figures are sign-off's
