@@ -373,8 +373,11 @@ to those figures.
 The functional constraints are then read again with ``::clock_tree_built``
 set, so that port budgets count from the built tree's mean arrival, and
 ``scan_en`` is freed again. ``repair_timing`` repairs setup to 15 ps and then
-hold at both corners with a 4 ps margin, the difference seen between a
-partition timed alone and timed flat at the top. The delay cells ``HB1xp67``
+hold at both corners with a 4 ps margin. Timed flat in the routed top at FF
+(``runs/partition_hold_penalty.rst``), the scan links from one partition
+register to the next read at most 0.004 ps worse than alone, within that
+margin, and endpoints next to the partition's inputs up to 26.6 ps worse,
+beyond it; those misses stand open. The delay cells ``HB1xp67``
 to ``HB4xp67`` are allowed for hold here. A 10 ps margin put a buffer on nearly
 every scan link and stopped at 4,684 buffers. Each scan input gets a buffer at
 its port first, because hold repair adds none on a net that a port drives.

@@ -9,9 +9,12 @@ set cts_cluster_size 24
 set cts_cluster_diameter_um 40
 
 # Repair after the tree
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
-# the margin is 4 ps on top of the 8 ps hold uncertainty. A 10 ps margin put a
-# buffer on nearly every scan link and ran out at 4,684 buffers.
+# The margin is 4 ps on top of the 8 ps hold uncertainty. Timed flat in the
+# routed top at FF (runs/partition_hold_penalty.rst), the scan links from one
+# partition register to the next read at most 0.004 ps worse than alone, which
+# the margin covers; endpoints next to the partition's inputs read up to
+# 26.6 ps worse, which it does not. A 10 ps margin put a buffer on nearly
+# every scan link and ran out at 4,684 buffers.
 set cts_setup_margin_ps 15
 set hold_margin_ps 4
 set hold_buffer_percent 30

@@ -40,7 +40,7 @@ The RTL was frozen at commit `4d7b72e`, which brought the wait masks, and
 changed once after it, at `7ea9937` for the alias compare, which was reviewed
 as cases R15 to R18. Bench figures come from the whole sign-off runs, which
 run the top's bench with the partition in it. Each other row names its run
-and commit. The newest routed figures are from `make` at `c9852f7` (tree, global and detailed route) and `99935bd` (ECO, final stage and sign-off). The partition was rebuilt from an empty build folder and signed off again at `0206e87` with the same figures, and the top's tree and global route were last run at `2fc357a` (`runs/top_cfg_clock.rst`), with no detailed route after them.
+and commit. The newest routed figures are from `make` at `c9852f7` (tree, global and detailed route) and `99935bd` (ECO, final stage and sign-off). The partition was rebuilt from an empty build folder and signed off again at `0206e87` with the same figures, and the top's tree and global route were last run at `2fc357a` (`runs/top_cfg_clock.rst`). That top was routed, through its ECO and final stage, at `2fc357a` too (`runs/partition_hold_penalty.rst`); only sign-off's parasitics and the partition's flat hold were taken from it, so the top's sign-off rows below stay those of `99935bd`.
 
 ## Targets and results
 
@@ -56,6 +56,7 @@ Rows of the tree and global-route trials that led here are in `runs/index.rst`.
 | Partition hold WNS, FF, extracted, func and shift | 0 or better | +4.0 ps | `runs/partition_closing.rst`, `181f12e` |
 | Partition DRC, LVS, routing | no class beyond a stock block's; clean | pass; 0 opens, 0 shorts | partition sign-off, `181f12e` |
 | Partition static IR drop at workload (power virus) power | at most 0.8% a rail (the partition's share of 2.4%, which is 3% at 1.25 times that power) | VDD 0.182%, VSS 0.194% (estimate, ideal M7 pins) | partition sign-off, `181f12e` and `9875464` |
+| Partition hold inside the top, flat at FF, sign-off parasitics, func and shift | 0 or better; penalty against the partition alone within its 4 ps margin | func -14.2 ps (miss), largest penalty 25.4 ps, at 1,784 endpoints next to the partition's inputs; shift -15.4 ps (miss), largest penalty 26.6 ps; scan links at most 0.004 ps worse | `make -k check-hold-penalty`, top routed at `2fc357a`, partition at `0206e87` (`runs/partition_hold_penalty.rst`) |
 | Partition clock insertion and skew, SS | at most 300 ps; every register within 50 ps of the mean | 258.3 ps; within 30.4 ps | `checks/targets.tcl`, `181f12e` |
 | Partition Liberty views against flat timing, three corners | within 10 ps | pass, worst output arc 4.13 ps at FF (`mst_awready`) | `make check-liberty-xbar_master`, `b01f32f` |
 | Top setup WNS, SS, 5% OCV, extracted, func | 0 or better | -71.2 ps, 461 of 36,755 endpoints (TNS -9.29 ns), inside the spine from the request heads' registers into the alias masks and entry registers; TT and FF met | top sign-off in `make signoff`, `99935bd` |
@@ -186,13 +187,20 @@ Open (listed with their figures in `signoff/pending` and `runs/`):
   from `clk` misses by up to 175.6 ps at FF at global route (corners mixed),
   since the bulk hold rounds leave `cfg_clk` paths out
   (`runs/top_cfg_clock.rst`)
-- the partition's hold margin inside the top: the flow keeps 4 ps for the
-  flat-timing penalty, and `make check-hold-penalty` (the partition timed
-  alone and flat in the top at FF, both modes) needs a routed top with its
-  sign-off parasitics, which this release does not have. Timed alone from
-  its sign-off run at `0206e87`, the partition's worst hold is +4.0 ps
+- the partition's hold inside the top: timed flat in the top routed at
+  `2fc357a`, at FF with sign-off's parasitics, partition endpoints miss hold
+  by up to 14.2 ps in `func` (15.4 ps in `shift`), and the largest
+  penalty against the partition alone is 25.4 ps, over the flow's 4 ps
+  margin. The penalties over 4 ps are at 1,784 endpoints that stand, by
+  name, next to the partition's inputs (write-data slices, address lookups,
+  the SRAMs' `ce_in` and `addr_in`, `mst_rvalid` and `mst_bvalid`), and the
+  two worst paths start at the top's ports; the scan links read at most
+  0.004 ps worse, and every endpoint within 1 ps of its alone slack keeps
+  +4.0 ps. The partition was not closed again
+  (`runs/partition_hold_penalty.rst`, `signoff/pending` `hold_penalty`)
 - the partition's detailed routing time, 5,545 s at 10 threads in the latest
-  run, and the top's, 2 h 46 min at 14 threads
+  run, and the top's, 5 h 43 min at 14 threads at `2fc357a` (2 h 46 min at
+  `c9852f7`)
 
 Weaknesses found by a probe and not checked:
 - `write_timing_model` writes arcs only against clocks defined on ports, so
