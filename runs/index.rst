@@ -599,7 +599,7 @@ detailed routing; the DRC column counts the router's markers.
      - -172.8 (two corners, extracted)
      - 0
      - 0
-     - 78,297.0 with fill
+     - 78,297.0, fill included (the rows above count cells without fill)
    * - ``top_first_pass``, whole sign-off run, no verdict in the session
      - ``basanite_xbar``
      - ``d0b34ea``
@@ -1320,7 +1320,7 @@ detailed routing; the DRC column counts the router's markers.
      - 0
      - n/a
      - 15,533.6
-   * - ``partition_hold_penalty``, ``make THREADS=14 basanite_xbar-final`` (detailed route, ECO, final stage) from the global route of ``2fc357a``
+   * - ``partition_hold_penalty``, ``make THREADS=14 basanite_xbar-route``, then ``make THREADS=14 basanite_xbar-final`` (ECO, final stage), from the global route of ``2fc357a``
      - ``basanite_xbar``
      - ``2fc357a``
      - final stage, flow's report with both corners loaded; detailed route to 0 markers in nine iterations (5 h 43 min)
@@ -1329,11 +1329,11 @@ detailed routing; the DRC column counts the router's markers.
      - -138.3 (FF, corners mixed)
      - 0
      - 0
-     - 78,297.0 with fill
+     - 78,297.0, fill included (the rows above count cells without fill)
    * - ``partition_hold_penalty``, ``make -k check-hold-penalty`` on the top's sign-off parasitics (``--only parasitics``) and the partition's sign-off run at ``0206e87``
      - ``xbar_master`` in ``basanite_xbar``
      - ``2fc357a``
-     - flat timing at FF: fails in both modes; largest penalty 25.4 ps in ``func`` at input-fed endpoints, 0.004 ps on the scan links
+     - flat timing at FF: fails in both modes; largest penalty 25.4 ps in ``func``, at endpoints that stand by name next to the partition's inputs; 0.004 ps on the scan links
      - n/a
      - n/a
      - -14.2 (FF, flat, ``func``)
