@@ -5,16 +5,19 @@ The partition's closing settings keep a hold margin of 4 ps for the
 difference between the partition timed alone and timed flat inside the top.
 This record measures that difference on the routed top of ``2fc357a``, the
 commit of the top's configuration-clock tree (``runs/top_cfg_clock.rst``),
-with the partition of its sign-off run at ``0206e87``. No flow file changed
-between the two commits.
+with the partition of its sign-off run at ``0206e87``. Between the two
+commits nothing changed in the RTL, the partition's constraints,
+``flow/lib`` or ``flow/xbar_master``, so the partition is the one that the
+top was built on.
 
 The routed top of 2fc357a
 -------------------------
 
 ``make THREADS=14 basanite_xbar-route`` ran alone on the machine from the
 global route of ``2fc357a``. It left no marker after nine iterations in
-5 h 43 min (20,559 s), with 66,007, 16,730, 14,111, 711, 65, 17, 14, 14 and 0 markers
-after each (the route of ``c9852f7`` took 2 h 46 min over eight). The first
+5 h 43 min (20,559 s), with 66,007, 16,730, 14,111, 711, 65, 17, 14, 14
+and 0 markers after each (the route of ``c9852f7`` took 2 h 46 min over
+eight). The first
 three iterations took 1 h 11 min, 1 h 44 min and 1 h 17 min, and the route
 peaked at 36.7 GB.
 
